@@ -172,7 +172,7 @@ The channel contents are listed below.
 Channel Content                                                       Wires Fill
 ======= ============================================================= ===== =====
 North   ``ctl_`` bus: 62 common and 8 ``ctl_req_valid``               70
-North   Response bus, merged by an OR stage beside each partition     36
+North   Response bus, OR-merged beside each partition                 36
 North   ``rst_core_n`` and the ``clk_core`` tree to the partitions    2
 North   Total                                                         108   30%
 South   ``evt_fast_*``: 8 per partition                               64
@@ -180,6 +180,12 @@ South   ``evt_ue_pending`` and ``evt_ovf_pending``                    16
 South   ``scan_en`` and ``test_mode``                                 2
 South   Total                                                         82    23%
 ======= ============================================================= ===== =====
+
+The response bus crosses eight OR stages and about 850 um of channel on
+its way to the top logic. The placed top showed 5 ps of slack on it (run
+R03B), so the stage beside ``u_part3`` registers the bus and each half gets
+a full cycle. A register access then takes one more cycle, well inside the
+bridge's 64-cycle limit.
 
 The plan counted 72 wires in the south channel. The overflow level
 ``evt_ovf_pending`` added since then brings it to 80 signal wires. Vias of the
@@ -254,6 +260,13 @@ M9 pins to the partition pins. The drop is computed with the workload run's
 activity and 1.5 mW for each SRAM macro, which is 7.5 mW per partition and
 60 mW for the block. The strap pitch of each grid is set from the first IR
 run.
+
+The slice feeds the block through bumps on the top's M9 straps. The straps
+stand in pairs every 43.2 um along the strip, 22 for each rail, and each
+strap carries two supply points, at 32.5 um and 97.5 um from the south
+edge. These 44 points per rail are the sources of the top's IR-drop
+analysis. A partition is fed at its M6 supply pins, which the top's M7
+straps cover.
 
 9. Cells and scan
 =================

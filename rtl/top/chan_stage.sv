@@ -2,7 +2,9 @@
 // chan_stage.sv : channel register stage beside one partition
 // ============================================================================
 
-module chan_stage (
+module chan_stage #(
+  parameter bit REGISTER_EAST = 1'b0
+) (
   input  logic        clk_core,
   input  logic        rst_core_n,
 
@@ -95,6 +97,21 @@ module chan_stage (
 
   // Only the addressed partition answers, and idle fields are 0, so the
   // responses merge by OR.
-  assign rsp_east = rsp_west | {rsp_valid, rsp_tag, rsp_err, rsp_data};
+  logic [35:0] rsp_merged;
+
+  assign rsp_merged = rsp_west | {rsp_valid, rsp_tag, rsp_err, rsp_data};
+
+  // Response bus register
+  if (REGISTER_EAST) begin : g_register
+    always_ff @(posedge clk_core) begin
+      if (!rst_core_n) begin
+        rsp_east <= '0;
+      end else begin
+        rsp_east <= rsp_merged;
+      end
+    end
+  end else begin : g_wire
+    assign rsp_east = rsp_merged;
+  end
 
 endmodule

@@ -322,7 +322,8 @@ module rsc_top #(
   // ==========================================================================
 
   // The response bus runs east from u_part0 and reaches the top logic after
-  // the last stage.
+  // the last stage. Across eight stages it is too long for one cycle, so
+  // the stage beside u_part3 registers it.
   assign rsp_merged = rsp_chain[36*(PARTS-1) +: 36];
 
   for (genvar p = 0; p < PARTS; p++) begin : g_chan
@@ -334,7 +335,9 @@ module rsc_top #(
       assign rsp_west = rsp_chain[36*(p-1) +: 36];
     end
 
-    chan_stage u_chan_stage (
+    chan_stage #(
+      .REGISTER_EAST (p == PARTS / 2 - 1)
+    ) u_chan_stage (
       .clk_core        (clk_core),
       .rst_core_n      (rst_core_sync_n),
       .ctl_valid_in    (ctl_valid[p]),
