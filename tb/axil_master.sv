@@ -36,6 +36,7 @@ module axil_master (
   int  reset_cycles;
   int  longest_access;
   int  last_access;
+  int  response_wait;
 
   initial begin
     awvalid        = 1'b0;
@@ -54,6 +55,7 @@ module axil_master (
     reset_cycles   = 0;
     longest_access = 0;
     last_access    = 0;
+    response_wait  = 0;
   end
 
   function automatic void fail(string message);
@@ -109,6 +111,8 @@ module axil_master (
     bit address_done;
     bit data_done;
     int waited;
+    int answered;
+    int held;
 
     acquire();
     awaddr       <= address;
@@ -143,7 +147,9 @@ module axil_master (
       end
     end
 
-    bready <= 1'b1;
+    bready <= (response_wait == 0);
+    answered = 0;
+    held     = 0;
     forever begin
       @(posedge clk);
       waited++;
@@ -152,21 +158,34 @@ module axil_master (
           fail($sformatf("no write response for 0x%04h", address));
         break;
       end
-      if (bvalid) begin
-        resp = bresp;
+      if (answered != 0 && (!bvalid || bresp != resp)) begin
+        fail($sformatf("write response for 0x%04h changed before cfg_bready", address));
         break;
+      end
+      if (bvalid && answered == 0) begin
+        answered = waited;
+        resp     = bresp;
+      end
+      if (bvalid && bready)
+        break;
+      if (answered != 0) begin
+        held++;
+        if (held >= response_wait)
+          bready <= 1'b1;
       end
     end
     bready      <= 1'b0;
     write_open  = 1'b0;
-    last_access = waited;
-    if (waited > longest_access)
-      longest_access = waited;
+    last_access = answered != 0 ? answered : waited;
+    if (last_access > longest_access)
+      longest_access = last_access;
     busy = 1'b0;
   endtask
 
   task automatic read(input logic [15:0] address, output logic [31:0] data, output logic [1:0] resp);
     int waited;
+    int answered;
+    int held;
 
     acquire();
     araddr    <= address;
@@ -192,7 +211,9 @@ module axil_master (
     end
     arvalid <= 1'b0;
 
-    rready <= 1'b1;
+    rready <= (response_wait == 0);
+    answered = 0;
+    held     = 0;
     forever begin
       @(posedge clk);
       waited++;
@@ -201,17 +222,28 @@ module axil_master (
           fail($sformatf("no read response for 0x%04h", address));
         break;
       end
-      if (rvalid) begin
-        data = rdata;
-        resp = rresp;
+      if (answered != 0 && (!rvalid || rresp != resp || rdata != data)) begin
+        fail($sformatf("read response for 0x%04h changed before cfg_rready", address));
         break;
+      end
+      if (rvalid && answered == 0) begin
+        answered = waited;
+        data     = rdata;
+        resp     = rresp;
+      end
+      if (rvalid && rready)
+        break;
+      if (answered != 0) begin
+        held++;
+        if (held >= response_wait)
+          rready <= 1'b1;
       end
     end
     rready      <= 1'b0;
     read_open   = 1'b0;
-    last_access = waited;
-    if (waited > longest_access)
-      longest_access = waited;
+    last_access = answered != 0 ? answered : waited;
+    if (last_access > longest_access)
+      longest_access = last_access;
     busy = 1'b0;
   endtask
 

@@ -2865,6 +2865,47 @@ module rsc_tb;
     reg_write(IRQ_STATUS, 32'h3);
     reg_expect(IRQ_STATUS, 32'h3, 32'h0, "IRQ_STATUS after clearing");
 
+    // Patrol UE in half 0, alone in partition 2 and with half 1 also
+    // uncorrectable in partition 5, where half 0 is the one reported
+    note("patrol UE in half 0");
+    ue_strict = 1'b1;
+
+    // Code words go under the next six patrol addresses, because the patrol
+    // can read on past the watched word before the disable reaches it
+    for (int part = 2; part < part_count; part += 3) begin
+      llc_mode[part] = LLC_IDLE;
+      for (int step = 0; step < bound(6); step++) begin
+        int index;
+        index = int'(patrol_next[part]) + step;
+        directed[part].push_back(make_request(part, 1'b1, 0, index / 4, index % 4, encode_word(random128())));
+      end
+    end
+    wait_cycles(400);
+    for (int part = 2; part < part_count; part += 3)
+      if (directed[part].size() != 0)
+        fail($sformatf("bench: partition %0d code words for the patrol not written", part));
+    for (int part = 2; part < part_count; part += 3) begin
+      int index;
+      index = int'(patrol_next[part]) + 1;
+      edram.flip(4 * part, 12'(index / 4), 2'(index % 4), 3);
+      edram.flip(4 * part, 12'(index / 4), 2'(index % 4), 50);
+      if (part == 5) begin
+        edram.flip(4 * part, 12'(index / 4), 2'(index % 4), 72 + 11);
+        edram.flip(4 * part, 12'(index / 4), 2'(index % 4), 72 + 30);
+      end
+      watch_patrol(part, index);
+      patrol_set(part, 1'b1, 16);
+    end
+    for (int part = 2; part < part_count; part += 3) begin
+      wait_patrol_watch(part, 2000);
+      patrol_set(part, 1'b0);
+    end
+    ue_log_wait(2, 6000);
+    ue_log_drain(2);
+    ue_count_check();
+    reg_write(IRQ_STATUS, 32'h1);
+    reg_expect(IRQ_STATUS, 32'h3, 32'h0, "IRQ_STATUS after clearing");
+
     quiesce();
     for (int part = 0; part < part_count; part++) begin
       reg_expect(part_address(part, PATROL_ADDR), 32'h3FFFC, {14'd0, patrol_next[part], 2'd0}, "PATROL_ADDR");
@@ -3087,6 +3128,69 @@ module rsc_tb;
     end
   endtask
 
+  // Reports in every cycle to sub-bank 2 keep its macro reading while the
+  // walkers enter a new class word, so the read of the word after that waits
+  // for the end of the burst and finds the word only in the dirty buffer. The
+  // last reports go to another word, so that no commit of the word read
+  // follows the read.
+  task automatic walker_fetch_check();
+    int          word;
+    int          length;
+    int          waited;
+    logic [11:0] entry_row;
+    longint      start;
+
+    note("walker read from the dirty buffer");
+    word = (int'(walk_pos[2][11:5]) + 5) % 128;
+    for (int part = 0; part < part_count; part++)
+      for (int half = 0; half < bound(2); half++)
+        cm_write(part, 2, word, half, slow_pattern());
+
+    entry_row = 12'(32 * ((word + 126) % 128) + 26);
+    waited    = 0;
+    while (12'(walk_pos[2][11:0] - entry_row) >= 12'd64) begin
+      @(posedge clk_core);
+      waited++;
+      if (waited > 4000) begin
+        fail($sformatf("bench: sub-bank 2 walker never reached row %0d", entry_row));
+        return;
+      end
+    end
+
+    start  = cyc + 4;
+    length = int'(10.0 * real'(ref_slot_ps()) / 1000.0 / core_period_ns);
+    for (int part = 0; part < part_count; part++)
+      for (int index = 0; index < length; index++)
+        plan_report(part, start + index, 2, 32 * (index < length - 6 ? word : (word + 3) % 128) + index % 32,
+                    1'(index % 2), 8'h61, 1'b0);
+    while (cyc < start + length + 16)
+      @(posedge clk_core);
+  endtask
+
+  // The master holds cfg_bready and cfg_rready low for a few cycles after
+  // each response appears
+  task automatic held_response_check();
+    logic [31:0] value;
+    int          part;
+
+    note("held responses");
+    for (int hold = 1; hold <= bound(5); hold += 4) begin
+      axi.response_wait = hold;
+      part              = hold % part_count;
+      reg_expect(TOP_ID, 32'hFFFF_FFFF, TOP_ID_VALUE, "TOP_ID");
+      reg_expect(BASE_INTERVAL, 32'hFFFF, 32'd6400, "BASE_INTERVAL");
+      irq_enable_set(32'h0000_0100 << hold);
+      reg_expect(IRQ_ENABLE, 32'hFF03, 32'h0000_0100 << hold, "IRQ_ENABLE");
+      reg_write(part_address(part, CM_INDEX), 32'(37 * hold));
+      reg_expect(part_address(part, CM_INDEX), 32'h3FF, 32'(37 * hold), "CM_INDEX");
+      reg_read(16'h8080, value, RESP_SLVERR);
+      reg_write(part_address(part, 12'h100), 32'h1234, RESP_SLVERR);
+      fast_count_check();
+    end
+    irq_enable_set(32'h0);
+    axi.response_wait = 0;
+  endtask
+
   task automatic test_registers();
     logic [31:0] value;
     logic [1:0]  resp;
@@ -3164,6 +3268,7 @@ module rsc_tb;
     reg_write(part_address(2, PATROL_INTERVAL), 32'd64);
     reg_write(part_address(6, CM_INDEX), 32'h3FF);
     reg_expect(part_address(6, CM_INDEX), 32'h3FF, 32'h3FF, "CM_INDEX");
+    held_response_check();
 
     // Profile load and fast-row counts
     note("class map");
@@ -3267,6 +3372,7 @@ module rsc_tb;
 
     write_guard_check();
     flood_reads_check();
+    walker_fetch_check();
     dirty_buffer_check();
     for (int part = 0; part < part_count; part++)
       correction_log_check(part, 8);
