@@ -9,6 +9,8 @@ SIGNOFF_THREADS ?= 4
 
 include flow/flow.mk
 include flow/top.mk
+include flow/scan.mk
+include flow/ownchecks.mk
 
 .PHONY: all ci ci-function ci-flow test-ref xcheck xcheck-selftest model model-selftest \
         bench bench-part bench-top mutants early place clean
@@ -49,6 +51,12 @@ bench: bench-part bench-top
 mutants:
 	signoff run signoff/rsc_top.toml --only mutants -j 6 --out build/signoff-ci/rsc_top-mutants
 
+# Line and branch coverage of the bench runs at each level
+.PHONY: coverage
+coverage:
+	signoff run signoff/rsc_part.toml --only coverage -j $(SIGNOFF_THREADS) --out build/signoff-ci/rsc_part-coverage
+	signoff run signoff/rsc_top.toml --only coverage -j $(SIGNOFF_THREADS) --out build/signoff-ci/rsc_top-coverage
+
 # ----------------------------------------------------------------------------
 # Implementation
 # ----------------------------------------------------------------------------
@@ -56,6 +64,30 @@ mutants:
 place: part-place top-place
 
 early: part-early top-early
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+# Both levels to GDS, then the sign-off command at each level and the
+# project's own checks. Give SIGNOFF_ARGS=--record to renew runs/signoff.csv.
+.PHONY: signoff signoff-part signoff-top
+
+signoff-part: part-eco
+	signoff run signoff/rsc_part.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS)
+
+signoff-top: top-final
+	signoff run signoff/rsc_top.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS)
+
+signoff:
+	$(MAKE) part-eco
+	$(MAKE) top-final
+	$(MAKE) signoff-part; part=$$?; \
+	$(MAKE) signoff-top; top=$$?; \
+	$(MAKE) own-checks; own=$$?; \
+	$(MAKE) scan-shift-part scan-shift-top; scan=$$?; \
+	echo "signoff: rsc_part exit $$part, rsc_top exit $$top, own checks exit $$own, scan shift exit $$scan"; \
+	test $$part -eq 0 -a $$top -eq 0 -a $$own -eq 0 -a $$scan -eq 0
 
 # ----------------------------------------------------------------------------
 # Continuous integration
@@ -79,6 +111,7 @@ ci-function:
 	$(MAKE) xcheck
 	$(MAKE) xcheck-selftest
 	$(MAKE) bench
+	$(MAKE) coverage
 	$(MAKE) mutants
 
 # The top's early run reads the synthesized top, whose partition abstract

@@ -65,10 +65,16 @@ if {[llength $typical_only]} {
 }
 
 # ----------------------------------------------------------------------------
-# Port drivers
+# Port drivers and loads
 # ----------------------------------------------------------------------------
 
+# Loads are set ahead of the mean-arrival query, because a load set after
+# it is timed wrongly until the parasitics are read again.
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 2 [get_ports bank_cmd_*]
+set_load 4 [get_ports {llc_req_ready* llc_rsp_*}]
+set_load 4 [get_ports scan_out*]
+set_load 4 [get_ports {cfg_awready cfg_wready cfg_bvalid cfg_bresp* cfg_arready cfg_rvalid cfg_rdata* cfg_rresp* cfg_irq}]
 
 source /opt/signoff/sdc.tcl
 
@@ -79,7 +85,6 @@ source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival clk_core]
 
 # Bank ports
-set_load 2 [get_ports bank_cmd_*]
 set_input_delay {*}$core_outside -max 445 [get_ports bank_rd_*]
 set_input_delay {*}$core_outside -min 0 [get_ports bank_rd_*]
 set_output_delay {*}$core_outside -max 445 [get_ports bank_cmd_*]
@@ -89,7 +94,6 @@ set_output_delay {*}$core_outside -min 0 [get_ports bank_cmd_*]
 set llc_inputs [get_ports {llc_req_valid* llc_req_write* llc_req_bank* llc_req_row* llc_req_col*
                            llc_req_tag* llc_req_wdata* llc_rpt_*}]
 set llc_outputs [get_ports {llc_req_ready* llc_rsp_*}]
-set_load 4 $llc_outputs
 set_input_delay {*}$core_outside -max 555 $llc_inputs
 set_input_delay {*}$core_outside -min 0 $llc_inputs
 set_output_delay {*}$core_outside -max 555 $llc_outputs
@@ -101,7 +105,6 @@ set scan_inputs [get_ports scan_in*]
 if {$sdc_mode eq "flow"} {
     set scan_inputs [get_ports {scan_in* scan_en test_mode}]
 }
-set_load 4 [get_ports scan_out*]
 set_input_delay {*}$core_outside -max $scan_budget $scan_inputs
 set_input_delay {*}$core_outside -min 0 $scan_inputs
 set_output_delay {*}$core_outside -max $scan_budget [get_ports scan_out*]
@@ -125,7 +128,6 @@ set cfg_inputs [get_ports {cfg_awvalid cfg_awaddr* cfg_wvalid cfg_wdata* cfg_bre
                            cfg_arvalid cfg_araddr* cfg_rready}]
 set cfg_outputs [get_ports {cfg_awready cfg_wready cfg_bvalid cfg_bresp* cfg_arready
                             cfg_rvalid cfg_rdata* cfg_rresp* cfg_irq}]
-set_load 4 $cfg_outputs
 set_input_delay {*}$cfg_outside -max 1200 $cfg_inputs
 set_input_delay {*}$cfg_outside -min 0 $cfg_inputs
 set_output_delay {*}$cfg_outside -max 1200 $cfg_outputs

@@ -19,29 +19,24 @@ the channels and in the east region.
 
 Each ``bank_`` and ``llc_`` pin of the top lies on the north or south die
 edge directly above or below the partition pin that it feeds, and each such
-connection crosses only its channel. All figures in sections 1 to 4 rest
-on the plan's cell-area estimate and will be replaced by the measured
-partition at RTL freeze.
+connection crosses only its channel. Sections 2 to 4 give the plan's
+estimates, from which the floorplan scripts were written. The scripts size
+every region from the measured netlist, and the measured outline at RTL
+freeze is listed below.
 
-The regions of the strip are listed below, with the partition outline taken
-from section 2.
+================================ ================ ===================================
+Region                           Size (um)        Basis
+================================ ================ ===================================
+Partition                        107.892 x 110.16 Synthesized netlist at 53%
+Channel between partitions       4.86             Partition pitch rounded to 0.432 um
+North and south channels         10               At most 10 um by requirement
+Top region, east end             30 x 130.14      Plan
+Die                              932.256 x 130.14 Specification, section 14
+================================ ================ ===================================
 
-================================ ============== ===================================
-Region                           Size (um)      Basis
-================================ ============== ===================================
-Partition                        95.04 x 97.2   Section 2 (estimate)
-Channel between partitions       5              Plan, at most 10 um by requirement
-North and south channels         10             Plan, at most 10 um by requirement
-Top region, east end             30 x 117.2     Plan (estimate)
-Die                              830 x 117.2    Derived below (estimate)
-================================ ============== ===================================
-
-The die width is 8 x 95.04 + 7 x 5 + 30 = 825.3 um, and about 5 um of margin
-at the two ends gives 830 um. The height is 97.2 + 2 x 10 = 117.2 um, so the
-aspect ratio is 7.1:1. The first plan gave 810 um for the same sum, which is
-wrong by 15 um, and squeezing the partitions into 810 um would raise their
-utilization to 54.3% (design review, finding R14). The outline is therefore
-kept at about 830 x 117 um until the measured partition fixes it.
+The plan's estimate was 830 x 117 um. The measured partition is larger
+than the estimate because the synthesized partition has 29,041 cells
+against the planned 22,000, and the die grows with it to 7.16:1.
 
 2. Partition outline
 ====================

@@ -763,3 +763,32 @@ The top-level testbench prints three figures.
   and finds the shortest distance at which the row is refreshed as 1x. A
   distance of ``d`` cycles between the report's cycle and the decision's
   gives a latency of ``d - 1``.
+
+14. Outline and RTL freeze
+==========================
+
+The RTL is frozen. Later changes to the function go as ECO patches on the
+frozen database, so that the build of the frozen design stays as it is.
+
+The outline follows from the measured partition at 53% utilization and the
+strip described in "Friarbird-RSC floorplan, clock and power", section 1.
+The partition core holds the cells of the synthesized and scan-swapped
+netlist (4,185 um2), one port buffer for each pin, the taps and the five
+macros (1,796 um2). At 53% this needs a core of 106.81 x 109.08 um, with
+the planned height-to-width ratio of 97:95 rounded to sites and rows, and
+0.54 um of margin on every side gives the partition outline.
+
+The strip adds a 10 um channel north and south of the partition row,
+partitions at a pitch of 112.75 um (the partition width and a 4.86 um gap,
+rounded to the M5 pitch), 2.59 um at the west end and the 30 um top region
+with 2.5 um of margin at the east end. The outline is listed below.
+
+========= =================== ============ ============
+Level     Width x height (um) Area (um2)   Aspect
+========= =================== ============ ============
+rsc_part  107.892 x 110.160   11,885.4     0.98:1
+rsc_top   932.256 x 130.140   121,323.8    7.16:1
+========= =================== ============ ============
+
+The top's ``die_area_um2`` target is therefore 121,323.8 um2 and the
+partition's 11,885.4 um2.

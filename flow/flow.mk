@@ -15,7 +15,7 @@ PART_ORFS    = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                DESIGN_CONFIG=$(FLOW_ROOT)/flow/rsc_part/config.mk \
                WORK_HOME=$(PART_WORK) NUM_CORES=$(FLOW_THREADS)
 
-.PHONY: flow-platform part-inputs part-synth part-place part-check part-early check-selftest
+.PHONY: flow-platform part-inputs part-synth part-place part-final part-eco part-check part-early check-selftest
 
 # ----------------------------------------------------------------------------
 # Set-up
@@ -42,6 +42,24 @@ part-synth: part-inputs
 part-place: part-inputs
 	$(PART_ORFS) 3_3_place_gp
 	$(PART_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/check_place.tcl RUN_LOG_NAME_STEM=3_9_check_place
+
+# Clock tree, routing, fill and GDS
+part-final: part-inputs
+	$(PART_ORFS) finish
+
+# Repair on the routed database, in a work area of its own, from the
+# sign-off run's parasitics. The base database stays as the flow wrote it.
+PART_ECO = $(PART_WORK)/results/asap7/rsc_part/eco
+
+part-eco: part-final
+	signoff run $(PART_SIGNOFF) --only parasitics -D stage=base --out $(FLOW_ROOT)/build/signoff-base/rsc_part
+	mkdir -p $(PART_ECO)
+	cp $(PART_RESULTS)/6_final.sdc $(PART_ECO)/6_1_fill.sdc
+	cp $(PART_RESULTS)/6_final.sdc $(PART_ECO)/6_final.sdc
+	$(PART_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
+	    ECO_BASE=$(PART_RESULTS) ECO_SDC_FILE=$(FLOW_ROOT)/constraints/rsc_part.sdc \
+	    ECO_PARASITICS=$(FLOW_ROOT)/build/signoff-base/rsc_part/parasitics
+	$(PART_ORFS) FLOW_VARIANT=eco do-6_report do-gds
 
 # ----------------------------------------------------------------------------
 # Checks

@@ -39,7 +39,7 @@ TOP_ORFS    = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
               WORK_HOME=$(TOP_WORK) NUM_CORES=$(TOP_THREADS) \
               PART_ABSTRACT=$(PART_ABSTRACT)
 
-.PHONY: top-abstract top-inputs top-synth top-place top-check top-early
+.PHONY: top-abstract top-inputs top-synth top-place top-final top-check top-early
 
 # ----------------------------------------------------------------------------
 # Set-up
@@ -51,6 +51,16 @@ TOP_ORFS    = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # driving cells and derates, because a driving cell on clk_core would be
 # counted into every arc and the top derates the block's arcs itself.
 top-abstract: $(PART_ABSTRACT)/rsc_part.lef
+
+# The top's clock balance needs the routed partition's register latency,
+# one corner per session; an earlier stage has no parasitics for it.
+define part_latency
+cp $(PART_SOURCE)/6_final.spef $(ABSTRACT_RESULTS)/
+	$(foreach corner,slow fast,$(ABSTRACT_ORFS) CORNERS=$(corner) run \
+	    RUN_SCRIPT=$(TOP_ROOT)/flow/part_latency.tcl RUN_LOG_NAME_STEM=latency_$(corner) \
+	    LATENCY_STAGE=6_final LATENCY_FILE=$(PART_ABSTRACT)/rsc_part_latency.txt
+	)
+endef
 
 $(PART_ABSTRACT)/rsc_part.lef: $(wildcard $(PART_SOURCE)/$(PART_STAGE).odb)
 	@test -n "$(PART_STAGE)" || { echo "top.mk: no partition database in $(PART_SOURCE)"; exit 1; }
@@ -64,6 +74,8 @@ $(PART_ABSTRACT)/rsc_part.lef: $(wildcard $(PART_SOURCE)/$(PART_STAGE).odb)
 	$(ABSTRACT_ORFS) CORNERS=fast do-generate_abstract
 	$(ABSTRACT_ORFS) CORNERS=typ TYP_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(MACRO_LIB_FILES)' \
 	    do-generate_abstract
+	rm -f $(PART_ABSTRACT)/rsc_part_latency.txt
+	$(if $(filter 6_final,$(PART_STAGE)),$(part_latency))
 	cp $(ABSTRACT_RESULTS)/rsc_part.lef $(ABSTRACT_RESULTS)/rsc_part_slow.lib \
 	    $(ABSTRACT_RESULTS)/rsc_part_fast.lib $(ABSTRACT_RESULTS)/rsc_part_typ.lib $(PART_ABSTRACT)/
 	echo "$(PART_STAGE) $(PART_SOURCE)" > $(PART_ABSTRACT)/source.txt
@@ -87,6 +99,10 @@ top-place: top-inputs
 	$(TOP_ORFS) 3_3_place_gp
 	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/rsc_top/report_place.tcl \
 	    RUN_LOG_NAME_STEM=3_9_report_place
+
+# Clock trees, routing, fill and GDS, on the routed partition's views
+top-final: top-inputs
+	$(TOP_ORFS) finish
 
 # ----------------------------------------------------------------------------
 # Checks

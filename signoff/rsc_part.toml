@@ -5,10 +5,15 @@
 include = "signoff/rsc_part.limits.toml"
 design  = "designs/rsc_part.json"
 
+# The signed-off database is the ECO stage's; -D stage=base judges the
+# routed database that the ECO starts from.
+[vars]
+stage = "eco"
+
 [files]
 synth = "build/rsc_part/results/asap7/rsc_part/base/1_2_yosys.v"
-odb   = "build/rsc_part/results/asap7/rsc_part/base/6_final.odb"
-gds   = "build/rsc_part/results/asap7/rsc_part/base/6_final.gds"
+odb   = "build/rsc_part/results/asap7/rsc_part/$stage/6_final.odb"
+gds   = "build/rsc_part/results/asap7/rsc_part/$stage/6_final.gds"
 
 # Modes
 [[mode]]
@@ -34,6 +39,17 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after synthesis and stitched after placement"
+
+# Netlist structure
+[[allow]]
+what   = "unread_input"
+names  = ["ctl_req_addr[0]", "ctl_req_addr[1]"]
+reason = "partition registers are 32 bits wide and word aligned, so part_regs ignores the byte offset of ctl_req_addr"
+
+[[allow]]
+what   = "unread_input"
+names  = ["test_mode"]
+reason = "the partition's clock gates and scan flops take scan_en and nothing inside reads test_mode, which is kept so that the partition has the same scan pins as the top"
 
 # Port budgets, from the top's plus 40 ps of top port buffer and channel wire
 [[timing.port]]
@@ -77,3 +93,9 @@ load_ff    = 4.0
 [[timing.port]]
 name   = "*"
 driver = "BUFx2_ASAP7_75t_R"
+
+# Coverage exclusions
+[[coverage.exclude]]
+module = "ref_walker"
+text   = ["end else if (start) begin"]
+reason = "walker_start rises 16 cycles after the partition reset, inside the 128-cycle reset sweep, so all_1x is always set with it and the all_1x arm is taken instead"

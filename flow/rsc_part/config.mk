@@ -59,13 +59,14 @@ export MAX_ROUTING_LAYER = M6
 # ----------------------------------------------------------------------------
 
 export PLACE_DENSITY         = 0.62
-export POST_GLOBAL_PLACE_TCL = $(PART_DIR)/post_place.tcl
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scan_stitch.tcl
 
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
 
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(PART_DIR)/pre_cts.tcl
 export POST_CTS_TCL           = $(PART_DIR)/post_cts.tcl
 
 $(eval $(step_inputs))

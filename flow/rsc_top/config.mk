@@ -20,13 +20,16 @@ TOP_RTL ?= $(sort $(wildcard $(PROJECT_ROOT)/rtl/common/*.sv)) \
 
 export VERILOG_FILES          = $(TOP_RTL)
 export SDC_FILE               = $(PROJECT_ROOT)/constraints/rsc_top.sdc
+
+# The flow unsets SDC_FILE after synthesis; the clock tree hook reads this.
+export TOP_SDC_FILE = $(SDC_FILE)
 export ABC_CLOCK_PERIOD_IN_PS = 1111
 
 # ----------------------------------------------------------------------------
 # Partition macro
 # ----------------------------------------------------------------------------
 
-PART_ABSTRACT ?= $(PROJECT_ROOT)/build/rsc_top/abstract
+export PART_ABSTRACT ?= $(PROJECT_ROOT)/build/rsc_top/abstract
 
 export ADDITIONAL_LEFS      = $(PART_ABSTRACT)/rsc_part.lef
 export ADDITIONAL_LIBS     += $(PART_ABSTRACT)/rsc_part_slow.lib
@@ -64,7 +67,8 @@ export MAX_ROUTING_LAYER = M7
 # Placement
 # ----------------------------------------------------------------------------
 
-export PRE_GLOBAL_PLACE_TCL = $(TOP_DIR)/fences.tcl
+export PRE_GLOBAL_PLACE_TCL  = $(TOP_DIR)/fences.tcl
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scan_stitch.tcl
 
 # Width in um of the strip along the east edge left outside the top-logic
 # fence, for the buffers of the east-edge ports
@@ -85,5 +89,29 @@ export DETAIL_PLACEMENT_ARGS = -max_displacement {60 60}
 
 # The placement improver moves cells across fence edges (DPL-0008).
 export ENABLE_DPO = 0
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(TOP_DIR)/pre_cts.tcl
+export POST_CTS_TCL           = $(TOP_DIR)/post_cts.tcl
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+# A few gcells beside the channel stages stay one or two tracks over after
+# the congestion iterations; the detailed router clears such spots, so the
+# global router hands them on instead of stopping.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 \
+                           -verbose -allow_congestion
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+export PRE_FINAL_REPORT_TCL = $(TOP_DIR)/pre_final_report.tcl
 
 $(eval $(step_inputs))

@@ -1,0 +1,136 @@
+# ============================================================================
+# ownchecks.mk : project checks beside sign-off, and their self-test
+# ============================================================================
+
+OWN_ROOT     := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+OWN_TOP_OUT  ?= $(OWN_ROOT)/build/signoff/rsc_top
+OWN_PART_OUT ?= $(OWN_ROOT)/build/signoff/rsc_part
+OWN_WORK     ?= $(OWN_ROOT)/build/own_checks
+OWN_TIMEOUT  ?= 1800
+OWN_STA       = timeout $(OWN_TIMEOUT) sta -threads 2 -no_splash -exit
+
+.PHONY: own-checks own-checks-selftest flat-timing clock-tree slvt-share outline-check
+
+# ----------------------------------------------------------------------------
+# Sessions
+# ----------------------------------------------------------------------------
+
+# $(call own_session,log,script,verdict,variables)
+# A session passes only with exit 0 and its PASS line, so a crash, a time-out
+# or a script that stops early is a failure.
+define own_session
+log=$(OWN_WORK)/$(1).log; \
+env $(4) FLAT_WORK=$(OWN_WORK) $(OWN_STA) $(OWN_ROOT)/scripts/$(2) > $$log 2>&1; result=$$?; \
+grep -v '^Warning' $$log; \
+if [ $$result -ne 0 ] || ! grep -q "^PASS  $(3)\$$" $$log; then \
+    status=1; grep -q '^FAIL' $$log || echo "FAIL  $(3): session ended with exit $$result, see $$log"; fi
+endef
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+# Flat timing in every mode at both corners, one corner per session
+flat-timing:
+	@mkdir -p $(OWN_WORK)
+	@status=0; \
+	for mode in func shift; do for corner in slow fast; do \
+	    $(call own_session,flat_$${mode}_$${corner},flat_timing.tcl,flat_timing $$mode $$corner,\
+	        FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_TOP_OUT=$(OWN_TOP_OUT) FLAT_PART_OUT=$(OWN_PART_OUT)); \
+	done; done; \
+	echo; grep -h '^flat_timing ' $(OWN_WORK)/flat_*_*.log; \
+	if [ $$status -eq 0 ]; then echo "PASS  flat-timing"; else echo "FAIL  flat-timing"; fi; \
+	exit $$status
+
+clock-tree:
+	@mkdir -p $(OWN_WORK)
+	@status=0; \
+	for corner in slow fast; do \
+	    $(call own_session,clock_tree_$${corner},clock_tree.tcl,clock_tree $$corner,\
+	        FLAT_CORNER=$$corner FLAT_TOP_OUT=$(OWN_TOP_OUT) FLAT_PART_OUT=$(OWN_PART_OUT)); \
+	done; \
+	if [ $$status -eq 0 ]; then echo "PASS  clock-tree"; else echo "FAIL  clock-tree"; fi; \
+	exit $$status
+
+slvt-share:
+	@status=0; \
+	python3 $(OWN_ROOT)/scripts/slvt_share.py --level rsc_part --netlist $(OWN_PART_OUT)/layout/final.v || status=1; \
+	python3 $(OWN_ROOT)/scripts/slvt_share.py --level rsc_top --netlist $(OWN_TOP_OUT)/layout/final.v || status=1; \
+	exit $$status
+
+outline-check:
+	python3 $(OWN_ROOT)/scripts/check_outline.py --level rsc_part $(OWN_PART_OUT)/layout/final.odb \
+	    --level rsc_top $(OWN_TOP_OUT)/layout/final.odb
+
+# Every check runs, and any failure fails the whole
+own-checks:
+	@status=0; \
+	for check in slvt-share outline-check flat-timing clock-tree; do \
+	    $(MAKE) --no-print-directory $$check || status=1; done; \
+	if [ $$status -eq 0 ]; then echo "own-checks: PASS"; else echo "own-checks: FAIL"; fi; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
+# Self-test
+# ----------------------------------------------------------------------------
+
+OWN_SELFTEST = $(OWN_WORK)/selftest
+OWN_CASES    = $(OWN_ROOT)/tests/cases
+OWN_FLAT     = $(OWN_CASES)/own_flat
+OWN_LEF      = $(OWN_ROOT)/build/platform/asap7/lef
+OWN_SMALL    = FLAT_WORK=$(OWN_SELFTEST) FLAT_CORNER=slow FLAT_SDC=$(OWN_FLAT)/good.sdc \
+               FLAT_TOP_OUT=$(OWN_FLAT)/rsc_top FLAT_PART_OUT=$(OWN_FLAT)/rsc_part
+
+# $(call own_expect,name,expected text,command,fail or pass)
+define own_expect
+	@$(3) > $(OWN_SELFTEST)/$(1).log 2>&1; result=$$?; \
+	if [ "$(4)" = fail ] && [ $$result -eq 0 ]; then \
+	    echo "own-checks-selftest: $(1) passed, expected a failure"; exit 1; fi; \
+	if [ "$(4)" = pass ] && [ $$result -ne 0 ]; then \
+	    echo "own-checks-selftest: $(1) failed, expected a pass"; exit 1; fi; \
+	grep -q -- "$(2)" $(OWN_SELFTEST)/$(1).log || \
+	    { echo "own-checks-selftest: $(1) without '$(2)'"; exit 1; }; \
+	echo "own-checks-selftest: $(1) $(if $(filter pass,$(4)),passes,fails) with '$(2)'"
+
+endef
+
+# $(call own_text,name,expected text) on a log written before
+define own_text
+	@grep -q -- "$(2)" $(OWN_SELFTEST)/$(1).log || \
+	    { echo "own-checks-selftest: $(1) without '$(2)'"; exit 1; }
+	@echo "own-checks-selftest: $(1) also with '$(2)'"
+
+endef
+
+own-checks-selftest:
+	@mkdir -p $(OWN_SELFTEST)
+	$(call own_expect,slvt_heavy,FAIL  slvt_share  rsc_part: 42.9% SLVT,\
+	    python3 $(OWN_ROOT)/scripts/slvt_share.py --level rsc_part --netlist $(OWN_CASES)/own_slvt_heavy.v,fail)
+	$(call own_expect,slvt_missing,FAIL  slvt_share  rsc_part: no netlist,\
+	    python3 $(OWN_ROOT)/scripts/slvt_share.py --level rsc_part --netlist $(OWN_SELFTEST)/missing.v,fail)
+	$(call own_expect,outline_grown,FAIL  rsc_part die_width,\
+	    python3 $(OWN_ROOT)/scripts/check_outline.py --level rsc_part $(OWN_CASES)/own_outline_grown.def \
+	        --lef $(OWN_LEF)/asap7_tech_1x_201209.lef --lef $(OWN_LEF)/asap7sc7p5t_28_R_1x_220121a.lef \
+	        --lef $(OWN_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef,fail)
+	$(call own_text,outline_grown,FAIL  rsc_part die_height)
+	$(call own_text,outline_grown,FAIL  rsc_part utilization)
+	$(call own_expect,outline_missing,cannot check: no database,\
+	    python3 $(OWN_ROOT)/scripts/check_outline.py --level rsc_part $(OWN_SELFTEST)/missing.odb,fail)
+	$(call own_expect,flat_good,PASS  flat_timing func slow,\
+	    env $(OWN_SMALL) FLAT_MODE=func $(OWN_STA) $(OWN_ROOT)/scripts/flat_timing.tcl,pass)
+	$(call own_expect,flat_setup,FAIL  flat_timing func slow: setup WNS,\
+	    env $(OWN_SMALL) FLAT_MODE=func FLAT_SDC=$(OWN_FLAT)/tight.sdc $(OWN_STA) $(OWN_ROOT)/scripts/flat_timing.tcl,fail)
+	$(call own_expect,flat_unconstrained,8 unconstrained endpoints,\
+	    env $(OWN_SMALL) FLAT_MODE=func FLAT_SDC=$(OWN_FLAT)/loose.sdc $(OWN_STA) $(OWN_ROOT)/scripts/flat_timing.tcl,fail)
+	$(call own_expect,flat_no_spef,timed without parasitics,\
+	    env $(OWN_SMALL) FLAT_MODE=func FLAT_NO_SPEF=1 $(OWN_STA) $(OWN_ROOT)/scripts/flat_timing.tcl,fail)
+	$(call own_expect,flat_no_corner,no file .*FF.spef,\
+	    env $(OWN_SMALL) FLAT_MODE=func FLAT_CORNER=fast $(OWN_STA) $(OWN_ROOT)/scripts/flat_timing.tcl,fail)
+	$(call own_expect,flat_black_box,not linked to the rsc_part netlist,\
+	    env $(OWN_SMALL) FLAT_MODE=func FLAT_PART_OUT=$(OWN_FLAT)/rsc_top_skewed \
+	        $(OWN_STA) $(OWN_ROOT)/scripts/flat_timing.tcl,fail)
+	$(call own_expect,clock_balanced,PASS  clock_tree slow,\
+	    env $(OWN_SMALL) $(OWN_STA) $(OWN_ROOT)/scripts/clock_tree.tcl,pass)
+	$(call own_expect,clock_skewed,ps from the partitions,\
+	    env $(OWN_SMALL) FLAT_TOP_OUT=$(OWN_FLAT)/rsc_top_skewed $(OWN_STA) $(OWN_ROOT)/scripts/clock_tree.tcl,fail)
+	@echo "own-checks-selftest: PASS"

@@ -1,0 +1,9 @@
+# ============================================================================
+# pre_final_report.tcl : M8 and M9 resistance for the drop analysis
+# ============================================================================
+
+# The platform gives M8 and M9 no resistance, which stops the power grid
+# analysis (PSM-0021). The values are those of the extraction rules, in
+# ohm per square.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
