@@ -99,16 +99,28 @@ set_input_delay {*}$core_outside -min 0 $llc_inputs
 set_output_delay {*}$core_outside -max 555 $llc_outputs
 set_output_delay {*}$core_outside -min 0 $llc_outputs
 
-# Scan chains, at half the core period of the mode
+# Scan chains, at half the core period of the mode. The stitch script
+# gives the top's own chains to the clock domains in name order, so chain
+# 96 shifts on clk_cfg and chain 103 on clk_ref, and their ports are timed
+# on their own clocks below.
 set scan_budget [expr {$core_period / 2}]
-set scan_inputs [get_ports scan_in*]
+set core_scan_in {}
+set core_scan_out {}
+for {set chain 0} {$chain < 104} {incr chain} {
+    if {$chain ni {96 103}} {
+        lappend core_scan_in "scan_in\[$chain\]"
+        lappend core_scan_out "scan_out\[$chain\]"
+    }
+}
+set scan_inputs [get_ports $core_scan_in]
+set scan_outputs [get_ports $core_scan_out]
 if {$sdc_mode eq "flow"} {
-    set scan_inputs [get_ports {scan_in* scan_en test_mode}]
+    set scan_inputs [concat $scan_inputs [get_ports {scan_en test_mode}]]
 }
 set_input_delay {*}$core_outside -max $scan_budget $scan_inputs
 set_input_delay {*}$core_outside -min 0 $scan_inputs
-set_output_delay {*}$core_outside -max $scan_budget [get_ports scan_out*]
-set_output_delay {*}$core_outside -min 0 [get_ports scan_out*]
+set_output_delay {*}$core_outside -max $scan_budget $scan_outputs
+set_output_delay {*}$core_outside -min 0 $scan_outputs
 
 # The flow times scan_en and test_mode, because one database serves both
 # modes. They change only between shift cycles, so their paths across the
@@ -132,6 +144,24 @@ set_input_delay {*}$cfg_outside -max 1200 $cfg_inputs
 set_input_delay {*}$cfg_outside -min 0 $cfg_inputs
 set_output_delay {*}$cfg_outside -max 1200 $cfg_outputs
 set_output_delay {*}$cfg_outside -min 0 $cfg_outputs
+
+# Scan chain of the clk_cfg registers
+set_input_delay {*}$cfg_outside -max $scan_budget [get_ports {scan_in[96]}]
+set_input_delay {*}$cfg_outside -min 0 [get_ports {scan_in[96]}]
+set_output_delay {*}$cfg_outside -max $scan_budget [get_ports {scan_out[96]}]
+set_output_delay {*}$cfg_outside -min 0 [get_ports {scan_out[96]}]
+
+# ----------------------------------------------------------------------------
+# clk_ref ports
+# ----------------------------------------------------------------------------
+
+set ref_outside [at_mean_arrival clk_ref]
+
+# Scan chain of the time base
+set_input_delay {*}$ref_outside -max $scan_budget [get_ports {scan_in[103]}]
+set_input_delay {*}$ref_outside -min 0 [get_ports {scan_in[103]}]
+set_output_delay {*}$ref_outside -max $scan_budget [get_ports {scan_out[103]}]
+set_output_delay {*}$ref_outside -min 0 [get_ports {scan_out[103]}]
 
 # ----------------------------------------------------------------------------
 # clk_ref crossings

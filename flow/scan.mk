@@ -7,7 +7,7 @@ SCAN_WORK     = $(SCAN_ROOT)/build/scan_dev
 SCAN_THREADS  = 2
 FLOW_HOME    ?= /opt/orfs/flow
 
-SCAN_PART_NETLIST ?= $(SCAN_ROOT)/build/rsc_part/results/asap7/rsc_part/base/6_final.v
+SCAN_PART_NETLIST ?= $(SCAN_ROOT)/build/rsc_part/results/asap7/rsc_part/eco/6_final.v
 SCAN_TOP_NETLIST  ?= $(SCAN_ROOT)/build/rsc_top/results/asap7/rsc_top/base/6_final.v
 
 SCAN_SHIFT = python3 $(SCAN_ROOT)/scripts/scan_shift.py --threads $(SCAN_THREADS) \

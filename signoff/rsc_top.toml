@@ -98,14 +98,6 @@ scheme = "reset"
 from   = ["rst_core_n", "rst_cfg_n", "rst_ref_n"]
 reason = "outside resets, asserted asynchronously and released through rst_sync, which has no test bypass, so the scheme is the same in shift"
 
-# Listed ahead of the synchronisers, because the clk_ref chain may end on
-# a flop that also sends a crossing.
-[[crossing]]
-scheme = "other"
-from   = ["u_time_base.*"]
-to     = ["scan_out"]
-reason = "the last flop of the clk_ref scan chain drives its scan_out port, which the tester reads only in shift, when every clock runs from one 10 ns source"
-
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_time_base.slot_gray", "u_time_base.restart_req"]
