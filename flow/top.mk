@@ -100,9 +100,10 @@ top-place: top-inputs
 	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/rsc_top/report_place.tcl \
 	    RUN_LOG_NAME_STEM=3_9_report_place
 
-# Clock trees, routing, fill and GDS, on the routed partition's views
+# Clock trees, routing, fill and GDS, on the routed partition's views.
+# Detailed routing takes most of this and gets 8 threads.
 top-final: top-inputs
-	$(TOP_ORFS) finish
+	$(TOP_ORFS) NUM_CORES=8 finish
 
 # ----------------------------------------------------------------------------
 # Checks

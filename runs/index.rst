@@ -7,8 +7,10 @@ Implementation runs
 ====================
 
 Every run that decided something is listed below, with its record. Slack
-is at the slow corner after global placement with ideal clocks, and area is
-the synthesized cell area with macros. Overflow and DRC are blank until a
+is at the slow corner, after global placement with ideal clocks up to R03
+and from the sign-off run where the stage says so; hold is at the fast
+corner from R04 on. Area is the synthesized cell area with macros up to
+R03 and the placed cell area from R04 on. Overflow and DRC are blank until a
 run reaches global or detailed routing.
 
 ===== ======== ======= =============== ========== =========== ========= ======== ===== ============ ====================
@@ -22,4 +24,7 @@ R02C  rsc_part c74d473 global place    -64.0      -792.4      +11.3     --      
 R02D  rsc_part 760df21 global place    +40.2      0           +11.4     --       --    5,489.6      r02_part_placement
 R03A  rsc_top  --      global place    +14.9      0           +41.2     --       --    --           r03_top_placement
 R03B  rsc_top  760df21 global place    +5.1       0           +40.7     --       --    --           r03_top_placement
+R04A  rsc_part --      clock tree      +4.9       0           -2.9      --       --    --           r04_part_route
+R04B  rsc_part 126c255 sign-off        +22.9      0           +3.9      0        0     5,017.6      r04_part_route
+R04C  rsc_part 91d9538 sign-off (ECO)  +22.6      0           +4.7      0        0     5,020.7      r04_part_route
 ===== ======== ======= =============== ========== =========== ========= ======== ===== ============ ====================

@@ -69,5 +69,39 @@ Coverage, lines / branches      90%          100% / 100%
 =============================== ============ ============
 
 The flow repaired hold at both corners with a 10 ps margin, and the fast
-corner's hold slack of 3.9 ps is the margin that is left. The ECO run's
-sign-off is recorded in runs/signoff.csv.
+corner's hold slack of 3.9 ps is the margin that is left.
+
+Run C is the ECO on Run B's routed database. It buffered ``scan_in[7]``,
+found 19 slew misses with a 20% margin on the sign-off parasitics, resized
+4 cells, added 16 buffers and 2 hold cells, and rerouted the 42 nets that
+these touched::
+
+    [INFO FLW-0080] 1 input ports given a buffer
+    [INFO RSZ-0034] Found 19 slew violations.
+    [INFO FLW-0081] 23 cells changed, 42 nets rerouted
+
+The router still visits the whole block, so the ECO's detailed routing took
+55 minutes, from 887 violations after the first pass to 0 after the
+seventh. Sign-off of Run C passed every check::
+
+    PASS  electrical   13 of 13 items passed
+    PASS  slack        36 of 36 items passed
+    SIGNOFF PASS rsc_part: 27 passed; not applicable: frozen, antenna,
+    rebuilt, levels, goals, faults, record
+
+=============================== ============ ============ ============
+Figure                          Limit        Run B        Run C
+=============================== ============ ============ ============
+Setup slack, slow               >= 0         +22.9 ps     +22.6 ps
+Hold slack, fast                >= 0         +3.9 ps      +4.7 ps
+Slew misses, slow corner        0            51           0
+Ports without a buffer          0            1            0
+Placed cells                    --           34,615       34,634
+Sign-off                        PASS         FAIL         PASS
+=============================== ============ ============ ============
+
+The figures of Run C are recorded in runs/signoff.csv. The project's own
+checks on Run C gave 0.3% SLVT cells, the outline of the specification and
+58.87% utilization, which is listed as open, and the scan shift passed on
+all 12 chains. The top's views of the partition were written from Run B,
+which differs from Run C only in the 23 cells of the ECO.

@@ -102,11 +102,16 @@ export POST_CTS_TCL           = $(TOP_DIR)/post_cts.tcl
 # Routing
 # ----------------------------------------------------------------------------
 
-# A few gcells beside the channel stages stay one or two tracks over after
-# the congestion iterations; the detailed router clears such spots, so the
-# global router hands them on instead of stopping.
+# An early top with a scan order that crossed the strip left a few gcells
+# beside the channel stages one or two tracks over. The detailed router
+# clears such spots, so the global router hands them on instead of stopping.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 \
                            -verbose -allow_congestion
+
+# Repair after global routing ran for over 20 minutes on about 1,300
+# endpoints without moving the worst slack, so the top goes to detailed
+# routing with its post-tree repair, and its timing is judged by sign-off.
+export SKIP_INCREMENTAL_REPAIR = 1
 
 # ----------------------------------------------------------------------------
 # Reports

@@ -10,51 +10,67 @@ sub-banks each) and a top level (`rsc_top`) with the AXI4-Lite register file,
 the refresh time base, the uncorrectable-error log and the fast-row counts.
 It is implemented in ASAP7 with OpenROAD-flow-scripts at 900 MHz.
 
-![rsc_part after global placement](runs/rsc_part_placed.png)
+![rsc_part after routing](runs/rsc_part_routed.png)
 
-![rsc_top after global placement](runs/rsc_top_placed.png)
-
-The design is **not signed off**. It has been taken through global placement
-at both levels; clock tree, routing and sign-off are the next work.
+The RTL is frozen (specification, section 14). The partition `rsc_part` is
+signed off: `signoff run signoff/rsc_part.toml` gives SIGNOFF PASS on the
+ECO database. The block as a whole is **not signed off**, because the top
+level has not passed; its open items stand in `signoff/pending`.
 
 ## Targets and results
 
 The table lists the specification's targets against the measured results,
-with the run that made each figure.
+with the run that made each figure. Partition figures come from the
+sign-off run of commit 91d9538 (runs/r04_part_route, run C).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Demand rate, lowest partition | >= 0.85 per cycle | 0.914 | `signoff run --only bench`, rsc_top and rsc_part, commit 9791b4b |
+| Demand rate, lowest partition | >= 0.85 per cycle | 0.914 | `signoff run`, bench, both levels, commit 91d9538 |
 | Demand latency | <= 4 cycles | 3 | same |
 | Class-update latency | <= 5 cycles | 5 | same |
-| rsc_part setup WNS after global placement, slow corner | >= -56 ps | +40.2 ps, TNS 0 | runs/r02_part_placement, run D, commit 760df21 |
-| rsc_top setup WNS after global placement, slow corner | >= -56 ps | +5.1 ps, TNS 0 | runs/r03_top_placement, run B, commit 760df21 |
-| rsc_part cells at synthesis | about 22,000 | 29,041 (DQ_DEPTH 4) | runs/r02_part_placement, run D |
-| rsc_part utilization | 53% | 51.9% | same |
-| Strip outline | about 7:1 | 932.3 x 130.1 um (7.2:1) | runs/r03_top_placement, run B |
-| SLVT share | <= 25% | 0% at both levels (before timing repair) | runs R02D and R03B |
-| Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 | `signoff run --only mutants`, rsc_top, commit 9791b4b |
-| Sign-off at both levels | SIGNOFF PASS | not run | -- |
+| rsc_part setup slack, func, SS / TT / FF | >= 0 | +22.6 / +146.9 / +217.9 ps | R04C |
+| rsc_part hold slack, func, SS / TT / FF | >= 0 | +25.0 / +14.5 / +4.7 ps | R04C |
+| rsc_part setup and hold, shift | >= 0 | +3,578 ps, +4.7 ps | R04C |
+| rsc_part DRC, routing, LVS | clean | 0, 0, pass | R04C |
+| rsc_part static IR drop | <= 1.0% | 0.67% (4.7 mV) | R04C |
+| rsc_part power, workload | -- | 29.6 mW | R04C |
+| rsc_part utilization | 53% | 58.9% after routing (53% at floorplan) | R04C, `scripts/check_outline.py` |
+| rsc_part SLVT share | <= 25% | 0.3% | R04C, `scripts/slvt_share.py` |
+| rsc_part outline | 107.892 x 110.160 um | 107.892 x 110.160 um | R04C |
+| rsc_top outline | 932.256 x 130.140 um (7.16:1) | 932.256 x 130.140 um | specification, section 14 |
+| Coverage, lines and branches | >= 90% | 100% and 100% at both levels | `signoff run --only coverage` |
+| Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 at both levels | `signoff run --only mutants` |
+| Scan shift, every chain | pass | rsc_part 12 chains of 474 or 475, pass | `make scan-shift-part` |
+| Sign-off, rsc_part | SIGNOFF PASS | SIGNOFF PASS | R04C |
+| Sign-off, rsc_top | SIGNOFF PASS | not passed | runs/r05_top_route |
 
-Open items stand in `signoff/pending` and `tb/pending`.
+Open items stand in `signoff/pending`.
 
 ## Tools
 
 The project needs the installed tools of its machine: OpenROAD-flow-scripts
-(`$FLOW_HOME`) with OpenROAD and Yosys, Verilator, Icarus Verilog, Python 3,
-and the `signoff` command, which is the project's sign-off. Only its
-`SIGNOFF PASS` counts as signed off. The Murphi models need `rumur` from the
-distribution's packages and run outside CI.
+(`$FLOW_HOME`) with OpenROAD and Yosys, KLayout, Verilator, Icarus Verilog,
+Python 3, and the `signoff` command, which is the project's sign-off. Only
+its `SIGNOFF PASS` counts as signed off. The Murphi models need `rumur` from
+the distribution's packages and run outside CI.
 
-## Test
+## Build and test
 
-    make ci
+    make ci          # what continuous integration runs (.ci/run)
+    make signoff     # both levels to GDS, sign-off at each level, own checks
 
-This is what continuous integration runs (`.ci/run`): the reference-model
-tests, the four-state Icarus check, the project checks against their bad
-cases, `signoff run --only lock,design,bench` at both levels, the mutant
-check, the partition flow through global placement with its CI gate and
-floorplan check, and `signoff run --early` on both levels.
+`make ci` runs the reference-model tests, the four-state Icarus check, the
+project checks against their bad cases, `signoff run --only
+lock,design,bench` and coverage at both levels, the mutant check, the
+partition flow through global placement with its CI gate and floorplan
+check, and `signoff run --early` on both levels.
+
+`make signoff` takes several hours. It builds the partition to GDS, repairs
+its last slew and port misses by the ECO stage on the routed database
+(`make part-eco`), writes the partition's views for the top, one corner per
+session, builds the top to GDS, and runs `signoff run` at both levels, the
+flat timing and clock-tree scripts across the hierarchy, the SLVT and
+outline checks and the scan shift simulation of every chain.
 
 ## Layout of the repository
 
@@ -63,10 +79,10 @@ floorplan check, and `signoff run --early` on both levels.
 | `rtl/` | SystemVerilog RTL: `common/` wrappers, `part/` the partition, `top/` the top level |
 | `tb/` | The top-level testbench and the SRAM and clock-gate models |
 | `constraints/` | SDC by level and mode |
-| `flow/` | ORFS configuration and hook scripts of each level |
-| `scripts/` | Project checks (floorplan, four-state simulation) |
+| `flow/` | ORFS configuration and hook scripts of each level, scan stitching, the ECO stage |
+| `scripts/` | Project checks: floorplan, four-state simulation, scan shift, flat timing, clock tree, SLVT share, outline |
 | `model/` | Murphi models and the Python reference model |
 | `doc/` | Specification, interface, floorplan, design review, integration notes |
 | `signoff/` | Sign-off configurations, the specification's limits, open items |
-| `runs/` | Table of runs and a record of each run that decided something |
+| `runs/` | Table of runs, a record of each run that decided something, and runs/signoff.csv |
 | `tests/` | Unit tests, test cases and reference-model tests |
