@@ -32,6 +32,7 @@ export ABC_CLOCK_PERIOD_IN_PS = 1111
 export PART_ABSTRACT ?= $(PROJECT_ROOT)/build/rsc_top/abstract
 
 export ADDITIONAL_LEFS      = $(PART_ABSTRACT)/rsc_part.lef
+export ADDITIONAL_GDS       = $(PROJECT_ROOT)/build/rsc_part/results/asap7/rsc_part/eco/6_final.gds
 export ADDITIONAL_LIBS     += $(PART_ABSTRACT)/rsc_part_slow.lib
 export ADDITIONAL_SLOW_LIBS = $(PART_ABSTRACT)/rsc_part_slow.lib
 export ADDITIONAL_FAST_LIBS = $(PART_ABSTRACT)/rsc_part_fast.lib
