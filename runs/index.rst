@@ -27,4 +27,8 @@ R03B  rsc_top  760df21 global place    +5.1       0           +40.7     --      
 R04A  rsc_part --      clock tree      +4.9       0           -2.9      --       --    --           r04_part_route
 R04B  rsc_part 126c255 sign-off        +22.9      0           +3.9      0        0     5,017.6      r04_part_route
 R04C  rsc_part 91d9538 sign-off (ECO)  +22.6      0           +4.7      0        0     5,020.7      r04_part_route
+R05A  rsc_top  --      global route    --         --          --        246      --    --           r05_top_route
+R05B  rsc_top  --      clock tree      -681.4     --          -53.0     --       --    --           r05_top_route
+R05C  rsc_top  126c255 global route    -522.7     -9,293      +5.6      0        --    --           r05_top_route
+R05D  rsc_top  e3212cb sign-off        -521.4     -16,220     -217.6    0        0     --           r05_top_route
 ===== ======== ======= =============== ========== =========== ========= ======== ===== ============ ====================

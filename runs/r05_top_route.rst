@@ -79,3 +79,61 @@ needs that much more hold delay than inside the partition. The balance
 should read the partition latency that sign-off measures. The ``ctl_`` bus reaches the channel stages of
 ``u_part0`` to ``u_part2`` from the top logic at the east end, about
 850 um away.
+
+Run D went from Run C's tree to GDS. Detailed routing took about an hour
+on 8 threads, from 3,893 violations after the first pass to 0. The GDS
+merge needed the partition's layout, which the top's configuration now
+names. ``signoff run signoff/rsc_top.toml`` on Run D failed on slack,
+electrical and IR drop::
+
+    fail setup/func/SS: -0.52141 ns, u_rst_sync_core/rst_out_n$_DFF_PN0_/QN to
+         g_chan[0].u_chan_stage/rsp_valid$_SDFF_PN0_/D; 106 of 10811 endpoints miss
+    fail hold/func/FF: -0.21762 ns, u_ue_log/totals[5][9]$_SDFFCE_PN0P_/QN to
+         u_fast_count/delta[10]$_DFF_P_/SI; 603 of 10791 endpoints miss
+    fail hold/shift/SS: -0.83761 ns, u_time_base/slot_gray[2]$_DFFE_PP_/QN to
+         u_slot_sync/u_sync/stage1[2]$_DFF_P_/D
+    fail slew/func/SS: 266 pins over; worst u_ue_log/place15748/A 0.6176 ns (at most 0.32)
+    fail port_buffers: 1 ports meet logic with no buffer or pad between: scan_in[103]
+    fail drop/VDD: 9.5546 % (at most 1.5), 66.9 mV
+
+The causes, in order of size, and the fixes that follow:
+
+* The synchronized core reset leaves ``u_rst_sync_core`` at the east end
+  and reaches the channel stage of ``u_part0`` about 850 um away in one
+  cycle. It needs a register stage in the channel, as the response bus
+  has, or its own distribution tree.
+* In shift all three clocks are timed as one, and the ``clk_ref`` tree
+  (about 260 ps) was not balanced to ``clk_core`` (about 910 ps), so the
+  synchronizer inputs miss hold by up to 838 ps. The balance step must
+  also delay ``clk_ref``.
+* The slew misses and the unbuffered ``scan_in[103]`` are left from the
+  skipped repair after global routing. The ECO stage that closed the
+  partition serves the top as well.
+* The drop of 9.55% is six times the top's share. The M7 to M9 straps and
+  the 44 supply points have not been sized from an IR run, and the worst
+  point lies at the clock tree in the north channel near the middle of the
+  strip.
+
+The project's own checks on Run D are listed below.
+
+============================== ============ ==============================
+Check                          Limit        Run D
+============================== ============ ==============================
+Scan shift, 104 chains         pass         pass, 47,580 flops, longest 475
+SLVT share                     25%          0.2% (48 of 27,600)
+Outline                        932.256 x    932.256 x 130.140 um
+                               130.140 um
+Flat timing, func slow         >= 0         setup -521.4 ps, hold -47.4 ps
+Flat timing, shift fast        >= 0         setup +1,075.1 ps, hold -638.6 ps
+Partition clock pins, slow     equal        681 to 697 ps
+Partition register means       55.6 ps      933 to 951 ps, 17 ps apart
+Top register mean              55.6 ps      970 ps, +27 ps from partitions
+clk_cfg against clk_core, top  55.6 ps      -57 ps slow, -125 ps fast
+============================== ============ ==============================
+
+The balanced partition tree met its aim: the eight partition pins lie
+within 16 ps of each other across 800 um of strip. The top's own register
+tree spreads from 885 to 1,093 ps, and the flat check fails on ``clk_cfg``
+at both corners. The flat sessions of two mode and corner pairs were run
+again after a first attempt, started side by side, overwrote each other's
+working files.

@@ -10,7 +10,7 @@ sub-banks each) and a top level (`rsc_top`) with the AXI4-Lite register file,
 the refresh time base, the uncorrectable-error log and the fast-row counts.
 It is implemented in ASAP7 with OpenROAD-flow-scripts at 900 MHz.
 
-![rsc_part after routing](runs/rsc_part_routed.png)
+![rsc_top after routing](runs/rsc_top_routed.png)
 
 The RTL is frozen (specification, section 14). The partition `rsc_part` is
 signed off: `signoff run signoff/rsc_part.toml` gives SIGNOFF PASS on the
@@ -41,8 +41,17 @@ sign-off run of commit 91d9538 (runs/r04_part_route, run C).
 | Coverage, lines and branches | >= 90% | 100% and 100% at both levels | `signoff run --only coverage` |
 | Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 at both levels | `signoff run --only mutants` |
 | Scan shift, every chain | pass | rsc_part 12 chains of 474 or 475, pass | `make scan-shift-part` |
+| rsc_top setup slack, func, SS / TT / FF | >= 0 | -521 / -283 / -136 ps | R05D |
+| rsc_top hold slack, func, SS / TT / FF | >= 0 | -39 / -150 / -218 ps | R05D |
+| rsc_top hold slack, shift, SS / FF | >= 0 | -838 / -639 ps | R05D |
+| rsc_top LVS, routing | clean | pass, pass | R05D |
+| rsc_top static IR drop | <= 1.5% | VDD 9.55%, VSS 7.63% | R05D |
+| rsc_top SLVT share | <= 25% | 0.2% | R05D, `scripts/slvt_share.py` |
+| Flat timing, func slow | >= 0 | setup -521.4 ps, hold -47.4 ps | R05D, `scripts/flat_timing.tcl` |
+| Partition clock pins, flat, slow | equal latency | 681 to 697 ps | R05D, `scripts/clock_tree.tcl` |
+| Scan shift, top | pass | 104 chains, 47,580 flops, pass | `make scan-shift-top` on R05D |
 | Sign-off, rsc_part | SIGNOFF PASS | SIGNOFF PASS | R04C |
-| Sign-off, rsc_top | SIGNOFF PASS | not passed | runs/r05_top_route |
+| Sign-off, rsc_top | SIGNOFF PASS | FAIL (slack, electrical, ir) | R05D |
 
 Open items stand in `signoff/pending`.
 
