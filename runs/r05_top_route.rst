@@ -96,6 +96,15 @@ electrical and IR drop::
     fail port_buffers: 1 ports meet logic with no buffer or pad between: scan_in[103]
     fail drop/VDD: 9.5546 % (at most 1.5), 66.9 mV
 
+The clock check failed too, on the skew of the port registers (122 ps at
+the slow corner against 55.6 ps, at the scan chain ends in
+``u_fast_count``) and on 8 channel-stage clock pins at 80 ps of slew
+against 60 ps at the typical corner. DRC found no violation beyond the 20
+rules that stock blocks break (264 of 1,316 windows), routing had no
+violation, and LVS, equivalence, the RTL proofs, crossings, gatesim,
+coverage, mutants and the partition's level all passed. The workload
+power with the eight partitions is 243.9 mW.
+
 The causes, in order of size, and the fixes that follow:
 
 * The synchronized core reset leaves ``u_rst_sync_core`` at the east end

@@ -44,14 +44,15 @@ sign-off run of commit 91d9538 (runs/r04_part_route, run C).
 | rsc_top setup slack, func, SS / TT / FF | >= 0 | -521 / -283 / -136 ps | R05D |
 | rsc_top hold slack, func, SS / TT / FF | >= 0 | -39 / -150 / -218 ps | R05D |
 | rsc_top hold slack, shift, SS / FF | >= 0 | -838 / -639 ps | R05D |
-| rsc_top LVS, routing | clean | pass, pass | R05D |
+| rsc_top DRC, routing, LVS | clean | 0, 0, pass | R05D |
 | rsc_top static IR drop | <= 1.5% | VDD 9.55%, VSS 7.63% | R05D |
+| rsc_top power, workload, with the partitions | -- | 243.9 mW | R05D |
 | rsc_top SLVT share | <= 25% | 0.2% | R05D, `scripts/slvt_share.py` |
 | Flat timing, func slow | >= 0 | setup -521.4 ps, hold -47.4 ps | R05D, `scripts/flat_timing.tcl` |
 | Partition clock pins, flat, slow | equal latency | 681 to 697 ps | R05D, `scripts/clock_tree.tcl` |
 | Scan shift, top | pass | 104 chains, 47,580 flops, pass | `make scan-shift-top` on R05D |
 | Sign-off, rsc_part | SIGNOFF PASS | SIGNOFF PASS | R04C |
-| Sign-off, rsc_top | SIGNOFF PASS | FAIL (slack, electrical, ir) | R05D |
+| Sign-off, rsc_top | SIGNOFF PASS | FAIL (slack, clocks, electrical, ir, record) | R05D |
 
 Open items stand in `signoff/pending`.
 
