@@ -267,7 +267,9 @@ specification, section 2.2, and those in C3 from the partition's own
 release. Figures without a run are computed from the plan. Severity is high
 when the case can lose a refresh, medium when it breaks a count, a register
 answer or a timing budget, and low when the plan leaves the outcome open.
-None of these cases has been run yet.
+Rows C1 to C4 are covered by the top testbench and the four-state run,
+which pass. The copies of the RTL used to show that each check can fail
+were built outside the repository and are not kept.
 
 The findings are listed below.
 
@@ -297,8 +299,10 @@ The findings are listed below.
        reset for at least 10 cycles, and the last western delta reaches
        the top in cycle 6. The specification (section 2.2) now states the
        minimum and this reason.
-     - open: ``test=resets`` at the minimum width of 8 cycles during
-       reports to ``u_part0``, checking ``FAST_COUNT[0]``
+     - ``test=resets``: reports to ``u_part0`` in every cycle up to and
+       through an 8-cycle core reset, then ``FAST_COUNT[0]`` reads
+       16,384. With a 1-cycle pulse (``+core_reset_cycles=1``) the same
+       step reads 16,385 and fails.
    * - C2
      - Fatal LLC reports to ``u_part0`` and to ``u_part4`` in cycle 2.
        ``u_part4`` has left reset and captures its report, while ``u_part0``
@@ -309,8 +313,11 @@ The findings are listed below.
      - Taken. Section 9 states that a report is honoured from the first
        cycle after reset in which its partition's ``llc_req_ready`` is 1,
        one rule for all eight partitions.
-     - open: ``test=resets`` with reports to ``u_part0`` and ``u_part4``
-       one cycle before and in the cycle in which ready rises
+     - ``test=resets``: reports to ``u_part0`` (ready in cycle 6) and
+       ``u_part4`` (cycle 5) in the cycle in which ready rises are
+       counted in ``CORR_COUNT`` and ``LOG``. A report one cycle earlier
+       is honoured too, which section 9 allows, so it is printed and not
+       judged.
    * - C3
      - After ``rst_core_n`` a walker starts in cycle 16 with its position
        in word 100 and no word loaded. The macro has no U1 read, so its
@@ -328,8 +335,13 @@ The findings are listed below.
        both words as all 1x and valid while it is set, which equals the
        swept map. The plan left the grant condition out, and section 12.3
        now states it.
-     - open: four-state reset simulation run past cycle 128 with
-       ``ctl_slot`` in a word above 16
+     - ``make xcheck``, second run: a second core release with the
+       walkers at row 1543 (word 48), 400 cycles on, no unknown control
+       output and no row passed over. Unknowns alone cannot show this
+       case, because the walker decodes an unknown class as 8x, so the run
+       also checks that each walker refreshes consecutive rows while every
+       row is 1x. A copy of the RTL without the fix passes over 93 rows and
+       fails.
    * - C4
      - A flood to sub-bank 0 with the word of the walker's position
        missing. The backlog reaches 12, row r is refreshed as 1x and the
@@ -345,8 +357,9 @@ The findings are listed below.
        decides only at a backlog of 12 or more and as 1x, and the waiting
        request names the first word at or after its position that it does
        not hold.
-     - open: ``test=flood`` checking the backlog at every refresh of a
-       row that is not due
+     - ``test=flood``: 293 refreshes of rows that are not due, each at a
+       backlog of 12, the backlog read from the other three walkers of the
+       partition. A copy of the walker with the threshold at 11 fails.
    * - C5
      - A ``bank_`` output of a partition that meets its 485 ps budget with
        no slack, with the 40 ps port buffer and wire of the estimate. At the

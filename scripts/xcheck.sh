@@ -8,7 +8,9 @@ set -uo pipefail
 root=$(cd "$(dirname "$0")/.." && pwd)
 work=$root/build/ref/xcheck
 bench=$root/tests/xcheck/xcheck_tb.sv
+slot_bench=$root/tests/cases/xcheck_slot_tb.sv
 standin=$root/tests/cases/xcheck_standin_top.sv
+late_standin=$root/tests/cases/xcheck_standin_late.sv
 
 fail() {
   echo "xcheck: FAIL: $*" >&2
@@ -32,15 +34,16 @@ explain_compile() {
   done
 }
 
-# simulate NAME OPTION_OR_FILE...: 0 on pass, 1 on an unknown output, 2 if it
-# could not be built or run
+# simulate NAME BENCH OPTION_OR_FILE...: 0 on pass, 1 on a failed check, 2 if
+# it could not be built or run
 simulate() {
   local name=$1
-  shift
+  local bench_file=$2
+  shift 2
   local log=$work/$name
   rm -f "$log".vvp "$log".*.log
 
-  if ! iverilog -g2012 -s xcheck_tb -o "$log.vvp" "$@" "$bench" >"$log.compile.log" 2>&1; then
+  if ! iverilog -g2012 -s "$(basename "$bench_file" .sv)" -o "$log.vvp" "$@" "$bench_file" >"$log.compile.log" 2>&1; then
     explain_compile "$log.compile.log"
     return 2
   fi
@@ -97,12 +100,20 @@ check_rtl() {
   [ -f "$root/tb/models/ICGx1_ASAP7_75t_R.sv" ] || fail "no clock-gate model tb/models/ICGx1_ASAP7_75t_R.sv"
   models=("$root"/tb/models/fakeram7_*.sv "$root/tb/models/ICGx1_ASAP7_75t_R.sv")
 
-  simulate rsc_top "${includes[@]}" "${packages[@]}" "${modules[@]}" "${models[@]}"
-  case $? in
-    0) echo "xcheck: PASS" ;;
-    1) fail "control output of rsc_top unknown, see $work/rsc_top.run.log" ;;
-    *) fail "rsc_top could not be simulated" ;;
-  esac
+  # Power-up reset, then a second core reset released with the slot count
+  # well into the class map
+  local sources=("${includes[@]}" "${packages[@]}" "${modules[@]}" "${models[@]}")
+  local run status=0
+  for run in rsc_top:"$bench" rsc_top_slot:"$slot_bench"; do
+    simulate "${run%%:*}" "${run#*:}" "${sources[@]}"
+    case $? in
+      0) ;;
+      1) echo "xcheck: ${run%%:*}: check failed, see $work/${run%%:*}.run.log" >&2; status=1 ;;
+      *) echo "xcheck: ${run%%:*}: could not be simulated" >&2; status=1 ;;
+    esac
+  done
+  [ $status -eq 0 ] || fail "rsc_top did not pass both runs"
+  echo "xcheck: PASS"
 }
 
 # ============================================================================
@@ -110,17 +121,33 @@ check_rtl() {
 # ============================================================================
 
 selftest() {
-  local standin_options=(-DXCHECK_DUT=xcheck_standin_top)
+  local standin_options=(-DXCHECK_DUT=xcheck_standin_top -DXCHECK_STANDIN)
+  local late_options=(-DXCHECK_DUT=xcheck_standin_late -DXCHECK_STANDIN)
+  local run name bench_file
 
-  simulate standin_clean "${standin_options[@]}" "$standin"
-  [ $? -eq 0 ] || fail "selftest: the clean stand-in did not pass"
+  for run in standin:"$bench" standin_slot:"$slot_bench"; do
+    name=${run%%:*}
+    bench_file=${run#*:}
 
-  simulate standin_unreset "${standin_options[@]}" -DXCHECK_CASE_UNRESET "$standin"
-  [ $? -eq 1 ] || fail "selftest: the stand-in with an unreset cfg_irq was not caught"
-  grep -q '^XCHECK FAIL cfg_irq' "$work/standin_unreset.run.log" \
-    || fail "selftest: the failure did not name cfg_irq"
+    simulate "${name}_clean" "$bench_file" "${standin_options[@]}" "$standin"
+    [ $? -eq 0 ] || fail "selftest: the clean stand-in did not pass $(basename "$bench_file")"
 
-  echo "xcheck: selftest PASS (clean stand-in passes, unreset cfg_irq fails)"
+    simulate "${name}_unreset" "$bench_file" "${standin_options[@]}" -DXCHECK_CASE_UNRESET "$standin"
+    [ $? -eq 1 ] || fail "selftest: $(basename "$bench_file") did not catch the stand-in with an unreset cfg_irq"
+    grep -q '^XCHECK FAIL cfg_irq' "$work/${name}_unreset.run.log" \
+      || fail "selftest: the failure in $(basename "$bench_file") did not name cfg_irq"
+  done
+
+  # An unknown 140 cycles after a second core release is seen only by the
+  # run that has one
+  simulate standin_late "$bench" "${late_options[@]}" "$standin" "$late_standin"
+  [ $? -eq 0 ] || fail "selftest: the late stand-in did not pass the power-up run"
+  simulate standin_slot_late "$slot_bench" "${late_options[@]}" "$standin" "$late_standin"
+  [ $? -eq 1 ] || fail "selftest: the late unknown bank_cmd_valid was not caught"
+  grep -q '^XCHECK FAIL bank_cmd_valid .*after the second release' "$work/standin_slot_late.run.log" \
+    || fail "selftest: the failure did not name bank_cmd_valid after the second release"
+
+  echo "xcheck: selftest PASS (clean stand-in passes both runs, unreset cfg_irq fails both, a late unknown bank_cmd_valid fails the second)"
 }
 
 # ============================================================================

@@ -442,6 +442,29 @@ module rsc_tb;
   bit             refresh_logging [BANKS];
   refresh_event_t refresh_log     [BANKS][$];
 
+  // Recent refresh commands of each walker and the busy cycles of each
+  // partition's bank pins, from which the backlog of a refresh is bounded
+  localparam int RECENT      = 16;
+  localparam int BUSY_CYCLES = 256;
+
+  logic [11:0] recent_row   [BANKS][RECENT];
+  longint      recent_cycle [BANKS][RECENT];
+  longint      recent_count [BANKS];
+  bit          part_busy    [PARTS][BUSY_CYCLES];
+
+  typedef struct {
+    int          bank;
+    logic [11:0] row;
+    longint      cycle;
+  } backlog_check_t;
+
+  bit             backlog_judged;
+  backlog_check_t backlog_queue [$];
+  int             backlog_checked;
+  int             backlog_unjudged;
+  int             backlog_lowest;
+  int             backlog_highest;
+
   initial begin
     for (int bank = 0; bank < bank_count; bank++) begin
       for (int row = 0; row < ROWS; row++) begin
@@ -471,6 +494,7 @@ module rsc_tb;
       prior_entry[bank]     = 0;
       lag_peak_slots[bank]  = 0.0;
       refresh_logging[bank] = 1'b0;
+      recent_count[bank]    = 0;
     end
     for (int part = 0; part < part_count; part++) begin
       fast_count[part]    = 16384;
@@ -483,6 +507,11 @@ module rsc_tb;
     late_worst_ps   = 0;
     late_worst_bank = 0;
     late_worst_row  = 0;
+    backlog_judged   = 1'b0;
+    backlog_checked  = 0;
+    backlog_unjudged = 0;
+    backlog_lowest   = 4096;
+    backlog_highest  = -1;
   end
 
   // A refresh request can wait long for its grant, so a refreshed row is
@@ -618,9 +647,13 @@ module rsc_tb;
       first_refresh[bank / 4] = cyc;
     if (refresh_logging[bank])
       refresh_log[bank].push_back('{row: row, cycle: cyc});
+    recent_row[bank][recent_count[bank] % RECENT]   = row;
+    recent_cycle[bank][recent_count[bank] % RECENT] = cyc;
+    recent_count[bank]++;
 
-    // Interval check
-    if (now - last_refresh_ps[bank][row] > longest_gap_ps[bank])
+    // Interval check. The longest gap is taken over 1x rows only, which are
+    // due in every round.
+    if (now - last_refresh_ps[bank][row] > longest_gap_ps[bank] && class_now[bank][row] == 2'd0)
       longest_gap_ps[bank] = now - last_refresh_ps[bank][row];
     if (now > deadline_ps[bank][row] && deadline_ps[bank][row] != NEVER)
       late_refresh(bank, row, now - deadline_ps[bank][row]);
@@ -674,6 +707,8 @@ module rsc_tb;
           !late_word(bank, walk_cycle[bank] - 1, row[11:5] == walk_pos[bank][11:5] ? prior_entry[bank] : word_entry[bank]))
         fail($sformatf("sub-bank %0d row %0d (class %0d) refreshed in round %0d where it is not due",
                        bank, row, class_now[bank][row], position[14:12]));
+      if (backlog_judged && round_valid[bank] && !may_be_due(bank, row, position[14:12], walk_cycle[bank] - 1))
+        backlog_queue.push_back('{bank: bank, row: row, cycle: cyc});
 
       // A due row is refreshed within 16 slots of the slot count passing
       // it, so the time since the last refresh is bounded by the rows between
@@ -747,6 +782,96 @@ module rsc_tb;
     if (offset >= 2048)
       offset -= 4096;
     return sync_slot + 15'(offset);
+  endfunction
+
+  // ==========================================================================
+  // Backlog at a refresh of a row that is not due
+  // ==========================================================================
+
+  // The slot count that a partition's walkers see is read from the other
+  // walkers of the partition. Walker k whose refresh of row r-1 is on the pins
+  // in cycle c holds position r from then on, and once the slot count passes
+  // r it decides on r at once. The scheduler issues a command in every cycle
+  // while a request waits, so a cycle t+3 or later with no command of the
+  // partition, before the refresh of r, shows that the slot count had not
+  // passed r in cycle t. A refresh of a row that is not due on the pins in
+  // cycle x was decided in cycle x-3 or earlier, and its backlog then was at
+  // most r minus its row. The bound holds only for 1x rows of walker k.
+  function automatic int slot_bound(int other, longint decision);
+    longint      last;
+    longint      from;
+    logic [11:0] row;
+    int          newest;
+    int          index;
+
+    newest = int'(recent_count[other]) - 1;
+    index  = newest;
+    while (index >= 0 && index > newest - RECENT && recent_cycle[other][index % RECENT] > decision + 1)
+      index--;
+    if (index < 0 || index <= newest - RECENT)
+      return -1;
+    row  = recent_row[other][index % RECENT];
+    last = recent_cycle[other][index % RECENT];
+
+    for (int step = 0; step < bound(4); step++) begin
+      longint next_cycle;
+      longint idle;
+      row++;
+      if (class_now[other][row] != 2'd0)
+        return -1;
+      next_cycle = NEVER;
+      if (index < newest && recent_row[other][(index + 1) % RECENT] == row)
+        next_cycle = recent_cycle[other][(index + 1) % RECENT];
+      from = (last > decision ? last : decision) + 3;
+      idle = NEVER;
+      for (longint probe = from; probe < cyc && probe > cyc - BUSY_CYCLES; probe++)
+        if (!part_busy[other / 4][probe % BUSY_CYCLES]) begin
+          idle = probe;
+          break;
+        end
+      if (idle < next_cycle)
+        return int'(row);
+      if (next_cycle == NEVER)
+        return -1;
+      index++;
+      last = next_cycle;
+    end
+    return -1;
+  endfunction
+
+  // Judged once the other walkers have had time to show the slot count
+  function automatic void backlog_checks();
+    while (backlog_queue.size() > 0 && backlog_queue[0].cycle + 48 <= cyc) begin
+      backlog_check_t check;
+      int             part;
+      int             backlog;
+      check   = backlog_queue.pop_front();
+      part    = check.bank / 4;
+      backlog = -1;
+      for (int other = 4 * part; other < 4 * part + 4; other++)
+        if (other != check.bank) begin
+          int slot_row;
+          int distance;
+          slot_row = slot_bound(other, check.cycle - 3);
+          if (slot_row < 0)
+            continue;
+          distance = int'(12'(12'(slot_row) - check.row));
+          if (backlog < 0 || distance < backlog)
+            backlog = distance;
+        end
+      if (backlog < 0) begin
+        backlog_unjudged++;
+        continue;
+      end
+      backlog_checked++;
+      if (backlog < backlog_lowest)
+        backlog_lowest = backlog;
+      if (backlog > backlog_highest)
+        backlog_highest = backlog;
+      if (backlog < 12)
+        fail($sformatf("sub-bank %0d row %0d (class %0d, not due) refreshed at a backlog of at most %0d rows, expected 12 or more",
+                       check.bank, check.row, class_now[check.bank][check.row], backlog));
+    end
   endfunction
 
   // ==========================================================================
@@ -855,6 +980,10 @@ module rsc_tb;
   bit           irq_reported;
   longint       core_release_cycle;
   longint       core_release_ps;
+  longint       core_fall_cycle;
+  bit           ready_wait     [PARTS];
+  bit           ready_before   [PARTS];
+  int           ready_offset   [PARTS];
 
   initial begin
     for (int part = 0; part < part_count; part++) begin
@@ -886,6 +1015,9 @@ module rsc_tb;
       cm_read_valid[part]      = 1'b0;
       cm_read_index[part]      = '0;
       cm_read_stale[part]      = 1'b0;
+      ready_wait[part]         = 1'b0;
+      ready_before[part]       = 1'b0;
+      ready_offset[part]       = -1;
       for (int local_bank = 0; local_bank < bound(4); local_bank++)
         overflow_status[part][local_bank] = 1'b0;
     end
@@ -907,6 +1039,7 @@ module rsc_tb;
     irq_reported       = 1'b0;
     core_release_cycle = 0;
     core_release_ps    = 0;
+    core_fall_cycle    = 0;
     llc_req_valid      = '0;
     llc_req_write      = '0;
     llc_req_bank       = '0;
@@ -1004,8 +1137,16 @@ module rsc_tb;
         core_reset_seen();
       if (!core_low[0] && core_low[1])
         core_release_seen();
-      for (int part = 0; part < part_count; part++)
+      for (int part = 0; part < part_count; part++) begin
+        part_busy[part][cyc % BUSY_CYCLES] = |bank_cmd_valid[4*part +: 4];
+        if (ready_wait[part] && !core_low[0] && llc_req_ready[part] && !ready_before[part]) begin
+          ready_offset[part] = int'(cyc - core_release_cycle);
+          ready_wait[part]   = 1'b0;
+        end
+        ready_before[part] = llc_req_ready[part];
         monitor_partition(part);
+      end
+      backlog_checks();
       if (rst_cfg_n && irq_enable == '0 && cfg_irq && now_ps() - irq_enable_ps > 20_000 && !irq_reported) begin
         fail("cfg_irq high with IRQ_ENABLE at 0");
         irq_reported = 1'b1;
@@ -1018,6 +1159,7 @@ module rsc_tb;
   end
 
   function automatic void core_reset_seen();
+    core_fall_cycle = cyc;
     for (int part = 0; part < part_count; part++) begin
       pending[part].delete();
       responses[part].delete();
@@ -1065,8 +1207,10 @@ module rsc_tb;
       end
       walker_seen_ps[bank] = now_ps();
     end
-    for (int part = 0; part < part_count; part++)
+    for (int part = 0; part < part_count; part++) begin
       first_refresh[part] = NEVER;
+      ready_wait[part]    = 1'b1;
+    end
     rate_hold_ps = now_ps() + 2_000_000;
   endfunction
 
@@ -2362,6 +2506,8 @@ module rsc_tb;
     quiesce();
     walker_start_check();
     settle_after_reset();
+    minimum_reset_check();
+    ready_edge_check();
 
     quiesce();
     fast_count_check();
@@ -2434,6 +2580,168 @@ module rsc_tb;
     for (int part = 0; part < part_count; part++)
       line = {line, $sformatf(" %0d", release_first[part])};
     note({"partitions 0 to 7 take reports from these cycles after rst_core_n rises:", line});
+  endtask
+
+  // rst_core_n held for the minimum of 8 cycles while u_part0 takes a
+  // correction report in every cycle, from 24 cycles before the pin falls to
+  // its last low cycle. The rows are at 4x, so each report that commits sends
+  // a delta of +1, and one still on its way to the top when the top leaves
+  // reset would show in FAST_COUNT[0]. The log entries outlast the reset and
+  // show the last report that committed. A shorter pulse can be given with
+  // +core_reset_cycles to show the failure that the minimum prevents.
+  localparam int MINIMUM_RESET = 8;
+  localparam int REPORTS_AHEAD = 24;
+
+  task automatic minimum_reset_check();
+    logic [31:0] count;
+    logic [31:0] entry;
+    longint      fall;
+    int          width;
+    int          reports;
+    int          first_index;
+    int          last_taken;
+    int          saved_permille;
+
+    if (!$value$plusargs("core_reset_cycles=%d", width))
+      width = MINIMUM_RESET;
+    note($sformatf("rst_core_n held for %0d cycles during reports to u_part0", width));
+    saved_permille  = report_permille;
+    report_permille = 0;
+    for (int local_bank = 0; local_bank < bound(4); local_bank++)
+      for (int half = 0; half < bound(2); half++)
+        cm_write(0, local_bank, 40 + local_bank, half, 32'hAAAA_AAAA);
+    fast_count_check();
+
+    // Reports up to the last low cycle of the pin
+    first_index = corr_total[0];
+    reports     = REPORTS_AHEAD + width;
+    fall        = cyc + REPORTS_AHEAD + 4;
+    for (int index = 0; index < reports; index++)
+      plan_report(0, fall - REPORTS_AHEAD + index, index % 4, 32 * (40 + index % 4) + index / 4, 1'b0,
+                  8'(8'h80 + index), 1'b0);
+    while (cyc < fall - 1)
+      @(posedge clk_core);
+    core_reset_assert();
+    wait_cycles(width - 1);
+    core_reset_release();
+    settle_after_reset();
+    if (core_fall_cycle != fall || core_release_cycle != fall + width)
+      fail($sformatf("bench: rst_core_n low in cycles %0d to %0d, planned %0d to %0d", core_fall_cycle,
+                     core_release_cycle - 1, fall, fall + width - 1));
+
+    // Preset count, with no late delta on it
+    reg_read(FAST_COUNT, count);
+    if (count[14:0] != 15'd16384)
+      fail($sformatf("FAST_COUNT[0] reads %0d after a %0d-cycle core reset during reports to u_part0, expected the preset 16384",
+                     count[14:0], width));
+    fast_count_check();
+
+    // Last report that committed before the reset
+    last_taken = -1;
+    for (int index = reports - 1; index >= 0 && last_taken < 0; index--) begin
+      reg_read(part_address(0, LOG_BASE + 12'(4 * ((first_index + index) % 256))), entry);
+      if (entry[15:8] == 8'(8'h80 + index) && entry[29:18] == 12'(32 * (40 + index % 4) + index / 4) &&
+          entry[31:30] == 2'(index % 4))
+        last_taken = index;
+    end
+    if (last_taken < 0)
+      fail("bench: u_part0 logged none of the reports sent before its reset");
+    else
+      note($sformatf("u_part0 committed reports up to cycle %0d, rst_core_n low in cycles 0 to %0d with reports in every cycle, FAST_COUNT[0] %0d after release",
+                     last_taken - REPORTS_AHEAD, width - 1, count[14:0]));
+    report_permille = saved_permille;
+  endtask
+
+  // Reports to u_part0 and u_part4 one cycle before and in the cycle in which
+  // each one's llc_req_ready rises after a core reset, that cycle being taken
+  // from the resets before. The report in the ready cycle must be honoured and
+  // the one before may be dropped. Every row is 1x during the reset sweep,
+  // so the correction log shows which were honoured. The second trial sends
+  // the report of the ready cycle alone and releases on the other clk_cfg
+  // phase.
+  task automatic ready_edge_check();
+    int          parts [2] = '{0, 4};
+    int          expected [2];
+    logic [31:0] count;
+    logic [31:0] entry;
+    longint      release_cycle;
+    int          saved_permille;
+    string       line;
+    string       ready_text;
+    string       before_text;
+
+    note("reports around the rise of llc_req_ready after rst_core_n");
+    saved_permille  = report_permille;
+    report_permille = 0;
+    for (int trial = 0; trial < bound(2); trial++) begin
+      core_reset_assert();
+      wait_cycles(12 + trial);
+      release_cycle = cyc + 1;
+      for (int index = 0; index < bound(2); index++) begin
+        int part;
+        part            = parts[index];
+        expected[index] = ready_offset[part];
+        if (expected[index] < 3) begin
+          fail($sformatf("bench: no ready cycle of partition %0d from the resets before", part));
+          expected[index] = 3;
+        end
+        if (trial == 0)
+          plan_report(part, release_cycle + expected[index] - 1, 1, 600 + 2 * part, 1'b0, 8'h71, 1'b0);
+        plan_report(part, release_cycle + expected[index], 1, 601 + 2 * part, 1'b0, 8'h72, 1'b0);
+      end
+      core_reset_release();
+      wait_ready();
+      wait_sweep_done();
+      if (core_release_cycle != release_cycle)
+        fail($sformatf("bench: rst_core_n rose in cycle %0d, planned %0d", core_release_cycle, release_cycle));
+
+      line = "";
+      for (int index = 0; index < bound(2); index++) begin
+        int part;
+        bit before_taken;
+        bit ready_taken;
+        part = parts[index];
+        if (ready_offset[part] != expected[index])
+          fail($sformatf("bench: partition %0d llc_req_ready rose %0d cycles after rst_core_n, %0d after the resets before",
+                         part, ready_offset[part], expected[index]));
+
+        before_taken = 1'b0;
+        ready_taken  = 1'b0;
+        reg_read(part_address(part, CORR_COUNT), count);
+        for (int slot = 0; slot < int'(count) && slot < 2; slot++) begin
+          reg_read(part_address(part, LOG_BASE + 12'(4 * slot)), entry);
+          if (entry[31:30] == 2'd1 && entry[17] == 1'b0 && entry[15:8] == 8'h71 &&
+              entry[29:18] == 12'(600 + 2 * part) && slot == 0)
+            before_taken = 1'b1;
+          if (entry[31:30] == 2'd1 && entry[17] == 1'b0 && entry[15:8] == 8'h72 &&
+              entry[29:18] == 12'(601 + 2 * part))
+            ready_taken = 1'b1;
+        end
+        if (!ready_taken)
+          fail($sformatf("partition %0d dropped the report in the cycle in which its llc_req_ready rose (%0d cycles after rst_core_n)",
+                         part, expected[index]));
+        if (int'(count) != int'(before_taken) + int'(ready_taken))
+          fail($sformatf("partition %0d CORR_COUNT %0d after reports around its ready cycle, log holds %0d of them",
+                         part, count, int'(before_taken) + int'(ready_taken)));
+
+        // Model of the log from what was honoured
+        log_expect[part].delete();
+        corr_total[part] = 0;
+        if (before_taken)
+          log_expect[part].push_back('{source: 1'b0, bank: 2'd1, row: 12'(600 + 2 * part), col: 2'd0, half: 1'b0,
+                                       syndrome: 8'h71, cycle: release_cycle + expected[index] - 1});
+        if (ready_taken)
+          log_expect[part].push_back('{source: 1'b0, bank: 2'd1, row: 12'(601 + 2 * part), col: 2'd0, half: 1'b0,
+                                       syndrome: 8'h72, cycle: release_cycle + expected[index]});
+        corr_total[part] = log_expect[part].size();
+        ready_text  = ready_taken ? "honoured" : "dropped";
+        before_text = trial > 0 ? "not sent" : before_taken ? "honoured" : "dropped";
+        line = {line, $sformatf(" u_part%0d ready in cycle %0d, report in it %s, report before it %s;", part,
+                                ready_offset[part], ready_text, before_text)};
+      end
+      note({"after rst_core_n:", line});
+    end
+    report_permille = saved_permille;
   endtask
 
   // ==========================================================================
@@ -3947,24 +4255,45 @@ module rsc_tb;
   // hold its class-map macro for 160 slots, far longer than the two words a
   // walker holds. The flood starts one round after reset, three slots before
   // the walkers enter a new word, so that the rows it meets were refreshed
-  // one base interval earlier. Every row stays 1x.
+  // one base interval earlier. Rows 16 to 31 of the words that the flooded
+  // walkers pass are loaded at 2x to 8x beforehand, and every refresh of such
+  // a row in a round where it is not due must come at a backlog of 12 rows or
+  // more. The other rows stay 1x, and the refresh delay is taken over them.
   task automatic test_flood();
     logic [31:0] status;
     int          slots;
     int          length;
+    int          first_word;
     longint      start;
     longint      longest;
     real         slot_ns;
+    real         flood_ns;
 
     if (!$value$plusargs("flood_slots=%d", slots))
       slots = 160;
     start_up();
-    slot_ns = real'(ref_slot_ps()) / 1000.0;
-    wait_ns(real'(interval_ps()) / 1000.0 + 64.0 * slot_ns);
+    slot_ns  = real'(ref_slot_ps()) / 1000.0;
+    flood_ns = $realtime + real'(interval_ps()) / 1000.0 + 64.0 * slot_ns;
+
+    // Slow rows from the word before the one the flood starts in
+    timebase_read(status);
+    first_word = (int'(status[11:0]) + 64 + ((29 - int'(status[11:0]) - 64) & 31)) / 32 - 1;
+    for (int part = 0; part < part_count; part++)
+      for (int word = 0; word < bound(10); word++)
+        cm_write(part, part % 4, (first_word + word) % 128, 1, slow_pattern());
+    wait_ns(flood_ns - $realtime);
     timebase_read(status, 1'b1);
 
     note($sformatf("report flood of %0d slots", slots));
     wait_word_phase(29);
+    for (int part = 0; part < part_count; part++) begin
+      int offset;
+      offset = (int'(walk_pos[4 * part + part % 4][11:5]) - first_word) & 127;
+      if (offset > 2)
+        fail($sformatf("bench: sub-bank %0d walker in word %0d at the flood, slow rows start at word %0d",
+                       4 * part + part % 4, walk_pos[4 * part + part % 4][11:5], first_word));
+    end
+    backlog_judged = 1'b1;
     for (int part = 0; part < part_count; part++)
       longest_gap_ps[4 * part + part % 4] = 0;
     start  = cyc + 4;
@@ -3979,6 +4308,15 @@ module rsc_tb;
     end
     while (cyc < start + length + 1000)
       @(posedge clk_core);
+    backlog_judged = 1'b0;
+    wait_cycles(64);
+    note($sformatf("%0d refreshes of rows not due under the flood, at backlogs of %0d to %0d rows by the other walkers",
+                   backlog_checked, backlog_lowest, backlog_highest));
+    if (backlog_checked == 0 && slots >= 100)
+      fail("no refresh of a row that is not due under the flood");
+    if (backlog_unjudged > 0)
+      fail($sformatf("%0d refreshes of rows not due under the flood could not be bounded from the other walkers",
+                     backlog_unjudged));
 
     // Longest time between two refreshes of a row of a flooded sub-bank
     longest = 0;
