@@ -71,18 +71,28 @@ early: part-early top-early
 # ----------------------------------------------------------------------------
 
 # Both levels to GDS, then the sign-off command at each level and the
-# project's own checks. Give SIGNOFF_ARGS=--record to renew runs/signoff.csv.
-.PHONY: signoff signoff-part signoff-top
+# project's own checks. The hand-off views are compared with the committed
+# ones by sign-off, so they are written first, from sign-off's extraction
+# of each level. Give SIGNOFF_ARGS=--record to renew runs/signoff.csv.
+.PHONY: signoff signoff-part signoff-top parasitics-part parasitics-top
 
-signoff-part: part-eco
+parasitics-part:
+	signoff run signoff/rsc_part.toml --only parasitics -j $(SIGNOFF_THREADS) --out build/signoff/rsc_part
+
+parasitics-top:
+	signoff run signoff/rsc_top.toml --only parasitics -j $(SIGNOFF_THREADS) --out build/signoff/rsc_top
+
+signoff-part:
 	signoff run signoff/rsc_part.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS)
 
-signoff-top: top-eco
+signoff-top:
 	signoff run signoff/rsc_top.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS)
 
 signoff:
 	$(MAKE) part-eco
 	$(MAKE) top-eco
+	$(MAKE) parasitics-part parasitics-top
+	$(MAKE) views
 	$(MAKE) signoff-part; part=$$?; \
 	$(MAKE) signoff-top; top=$$?; \
 	$(MAKE) own-checks; own=$$?; \

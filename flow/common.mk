@@ -65,6 +65,11 @@ export SKIP_REPORT_METRICS ?= 1
 # Hold inside a block reads a few ps worse in flat timing than alone
 export HOLD_SLACK_MARGIN = 10
 
+# Slew and load are estimated below sign-off's extraction, which found 18
+# pins over the 320 ps limit in a partition that the flow left clean
+export SLEW_MARGIN = 20
+export CAP_MARGIN  = 10
+
 # ----------------------------------------------------------------------------
 # Restart
 # ----------------------------------------------------------------------------

@@ -3,9 +3,8 @@
 # ============================================================================
 
 # Reads the routed base database with the sign-off parasitics, repairs what
-# the sign-off run found, reroutes only the nets that changed and writes
-# 6_1_fill.odb of the ECO work area, from which the flow writes the final
-# database, netlist, parasitics and GDS as usual.
+# the sign-off run found, and takes the wires off the nets that changed.
+# eco_route.tcl routes them in a session of its own.
 source $::env(SCRIPTS_DIR)/load.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -57,7 +56,10 @@ foreach bterm [$block getBTerms] {
         set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $port_buffer] $name]
         set buffered [odb::dbNet_create $block ${name}_net]
         set loads [$net getITerms]
-        lassign [[[lindex $loads 0] getInst] getLocation] x y
+        set pin_box [$bterm getBBox]
+        set core [$block getCoreArea]
+        set x [expr {min(max([$pin_box xMin], [$core xMin]), [$core xMax] - 2000)}]
+        set y [expr {min(max([$pin_box yMin], [$core yMin]), [$core yMax] - 2000)}]
         foreach load $loads {
             $load disconnect
             $load connect $buffered
@@ -82,7 +84,7 @@ repair_timing -setup -hold -hold_margin 5 -verbose
 # Legalize new and resized cells
 # ----------------------------------------------------------------------------
 
-# Unchanged cells stay where they are
+# Unchanged cells are locked, so only new and resized cells move
 set changed {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -106,30 +108,53 @@ foreach inst [$block getInsts] {
 # Reroute
 # ----------------------------------------------------------------------------
 
-set nets [dict create]
-foreach inst $changed {
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-            dict set nets [$net getName] $net
+proc destroy_wires {insts} {
+    set nets [dict create]
+    foreach inst $insts {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set nets [$net getName] $net
+            }
         }
     }
-}
-dict for {name net} $nets {
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
+    dict for {name net} $nets {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
     }
+    return [dict size $nets]
 }
-utl::info FLW 81 "[llength $changed] cells changed, [dict size $nets] nets rerouted"
 
+# Cells that eco_route.tcl found without an access point lose their
+# nets' wires as well
+set blocked {}
+if {[file exists $::env(ECO_REROUTE)]} {
+    set channel [open $::env(ECO_REROUTE)]
+    foreach name [split [string trim [read $channel]] "\n"] {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            utl::error FLW 83 "reroute list names $name, which is not in the database"
+        }
+        lappend blocked $inst
+    }
+    close $channel
+}
+
+# From the third run on, every signal net loses its wires and is routed
+# again along its old guides
+if {[llength $blocked] >= 2} {
+    set rerouted 0
+    foreach net [$block getNets] {
+        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr rerouted
+        }
+    }
+} else {
+    set rerouted [destroy_wires [concat $changed $blocked]]
+}
+utl::info FLW 81 "[llength $changed] cells changed, [llength $blocked] cells from the reroute list, $rerouted nets rerouted"
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 1
 
-# ----------------------------------------------------------------------------
-# Fill and supplies
-# ----------------------------------------------------------------------------
-
-filler_placement $::env(FILL_CELLS)
-global_connect
-
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+orfs_write_db $::env(RESULTS_DIR)/6_0_eco.odb

@@ -15,7 +15,7 @@ PART_ORFS    = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                DESIGN_CONFIG=$(FLOW_ROOT)/flow/rsc_part/config.mk \
                WORK_HOME=$(PART_WORK) NUM_CORES=$(FLOW_THREADS)
 
-.PHONY: flow-platform part-inputs part-synth part-place part-final part-eco part-check part-early check-selftest
+.PHONY: part-eco-stage flow-platform part-inputs part-synth part-place part-final part-eco part-check part-early check-selftest
 
 # ----------------------------------------------------------------------------
 # Set-up
@@ -52,13 +52,25 @@ part-final: part-inputs
 PART_ECO = $(PART_WORK)/results/asap7/rsc_part/eco
 
 part-eco: part-final
+	$(MAKE) --no-print-directory part-eco-stage
+
+# The ECO stage alone, on the routed database that is there. A run that
+# stops on a pin without an access point lists that cell in reroute.txt
+# and is run again, at most three times.
+part-eco-stage:
 	signoff run $(PART_SIGNOFF) --only parasitics -D stage=base --out $(FLOW_ROOT)/build/signoff-base/rsc_part
 	mkdir -p $(PART_ECO)
 	cp $(PART_RESULTS)/6_final.sdc $(PART_ECO)/6_1_fill.sdc
 	cp $(PART_RESULTS)/6_final.sdc $(PART_ECO)/6_final.sdc
-	$(PART_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
-	    ECO_BASE=$(PART_RESULTS) ECO_SDC_FILE=$(FLOW_ROOT)/constraints/rsc_part.sdc \
-	    ECO_PARASITICS=$(FLOW_ROOT)/build/signoff-base/rsc_part/parasitics
+	rm -f $(PART_ECO)/reroute.txt
+	for attempt in 1 2 3; do \
+	    $(PART_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco_$$attempt \
+	        ECO_BASE=$(PART_RESULTS) ECO_SDC_FILE=$(FLOW_ROOT)/constraints/rsc_part.sdc \
+	        ECO_PARASITICS=$(FLOW_ROOT)/build/signoff-base/rsc_part/parasitics ECO_REROUTE=$(PART_ECO)/reroute.txt && \
+	    $(PART_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_route.tcl RUN_LOG_NAME_STEM=6_0_eco_route_$$attempt \
+	        ECO_REROUTE=$(PART_ECO)/reroute.txt && break; \
+	    test -f $(PART_ECO)/reroute.txt && test $$(wc -l < $(PART_ECO)/reroute.txt) -eq $$attempt -a $$attempt -lt 3 || exit 1; \
+	done
 	$(PART_ORFS) FLOW_VARIANT=eco do-6_report do-gds
 
 # ----------------------------------------------------------------------------

@@ -287,12 +287,23 @@ foreach domain $domain_names {
         set in_port [$block findBTerm "scan_in\[$index\]"]
         set out_port [$block findBTerm "scan_out\[$index\]"]
 
-        # Chain input
+        # Chain input, through a port buffer at the pin, because the flow
+        # buffered the ports while scan_in was still open
         set net [$in_port getNet]
         if {$net eq "NULL"} {
             set net [odb::dbNet_create $block "scan_in\[$index\]"]
             $in_port connect $net
         }
+        set in_buffer [odb::dbInst_create $block $buffer_master "scan_in_buffer_$index"]
+        [$in_buffer findITerm A] connect $net
+        set net [odb::dbNet_create $block "scan_in_buffered_$index"]
+        [$in_buffer findITerm Y] connect $net
+        set pin_box [$in_port getBBox]
+        set core [$block getCoreArea]
+        $in_buffer setLocation \
+            [expr {min(max([$pin_box xMin], [$core xMin]), [$core xMax] - 2000)}] \
+            [expr {min(max([$pin_box yMin], [$core yMin]), [$core yMax] - 2000)}]
+        $in_buffer setPlacementStatus PLACED
 
         foreach inst $members {
             set scan_input [$inst findITerm SI]

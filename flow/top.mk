@@ -18,6 +18,7 @@ PART_BASE   = $(TOP_ROOT)/build/rsc_part/results/asap7/rsc_part/base
 PART_ECO_DB = $(TOP_ROOT)/build/rsc_part/results/asap7/rsc_part/eco/6_final.odb
 PART_STAGES = 6_final 5_route 4_cts 3_place 3_3_place_gp 2_floorplan
 PART_SOURCE = $(if $(wildcard $(PART_ECO_DB)),$(dir $(PART_ECO_DB)),$(PART_BASE))
+PART_VARIANT = $(notdir $(patsubst %/,%,$(PART_SOURCE)))
 PART_STAGE ?= $(firstword $(foreach stage,$(PART_STAGES),$(if $(wildcard $(PART_SOURCE)/$(stage).odb),$(stage))))
 PART_SDC    = $(firstword $(wildcard $(PART_SOURCE)/$(PART_STAGE).sdc) $(PART_SOURCE)/2_floorplan.sdc)
 
@@ -46,7 +47,7 @@ TOP_ORFS    = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
               WORK_HOME=$(TOP_WORK) NUM_CORES=$(TOP_THREADS) \
               PART_ABSTRACT=$(PART_ABSTRACT)
 
-.PHONY: top-abstract top-inputs top-synth top-place top-final top-eco top-check top-early
+.PHONY: top-eco-stage top-abstract top-inputs top-synth top-place top-final top-eco top-check top-early
 
 # ----------------------------------------------------------------------------
 # Set-up
@@ -71,7 +72,7 @@ cp $(PART_PARASITICS)/$(2).spef $(ABSTRACT_RESULTS)/$(PART_STAGE).spef
 endef
 
 define abstract_routed
-signoff run $(TOP_ROOT)/signoff/rsc_part.toml --only parasitics -j $(TOP_THREADS) \
+signoff run $(TOP_ROOT)/signoff/rsc_part.toml --only parasitics -j $(TOP_THREADS) -D stage=$(PART_VARIANT) \
 	    --out $(TOP_ROOT)/build/signoff-views/rsc_part
 	$(call abstract_corner,slow,SS,)
 	$(call abstract_corner,fast,FF,)
@@ -129,14 +130,26 @@ top-final: top-inputs
 TOP_ECO = $(TOP_WORK)/results/asap7/rsc_top/eco
 
 top-eco: top-final
+	$(MAKE) --no-print-directory top-eco-stage
+
+# The ECO stage alone, on the routed database that is there. A run that
+# stops on a pin without an access point lists that cell in reroute.txt
+# and is run again, at most three times.
+top-eco-stage:
 	signoff run $(TOP_ROOT)/signoff/rsc_top.toml --only parasitics -D stage=base -j $(TOP_THREADS) \
 	    --out $(TOP_ROOT)/build/signoff-base/rsc_top
 	mkdir -p $(TOP_ECO)
 	cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO)/6_1_fill.sdc
 	cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO)/6_final.sdc
-	$(TOP_ORFS) NUM_CORES=8 FLOW_VARIANT=eco run RUN_SCRIPT=$(TOP_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
-	    ECO_BASE=$(TOP_RESULTS) ECO_SDC_FILE=$(TOP_ROOT)/constraints/rsc_top.sdc \
-	    ECO_PARASITICS=$(TOP_ROOT)/build/signoff-base/rsc_top/parasitics
+	rm -f $(TOP_ECO)/reroute.txt
+	for attempt in 1 2 3; do \
+	    $(TOP_ORFS) NUM_CORES=8 FLOW_VARIANT=eco run RUN_SCRIPT=$(TOP_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco_$$attempt \
+	        ECO_BASE=$(TOP_RESULTS) ECO_SDC_FILE=$(TOP_ROOT)/constraints/rsc_top.sdc \
+	        ECO_PARASITICS=$(TOP_ROOT)/build/signoff-base/rsc_top/parasitics ECO_REROUTE=$(TOP_ECO)/reroute.txt && \
+	    $(TOP_ORFS) NUM_CORES=8 FLOW_VARIANT=eco run RUN_SCRIPT=$(TOP_ROOT)/flow/eco_route.tcl RUN_LOG_NAME_STEM=6_0_eco_route_$$attempt \
+	        ECO_REROUTE=$(TOP_ECO)/reroute.txt && break; \
+	    test -f $(TOP_ECO)/reroute.txt && test $$(wc -l < $(TOP_ECO)/reroute.txt) -eq $$attempt -a $$attempt -lt 3 || exit 1; \
+	done
 	$(TOP_ORFS) NUM_CORES=8 FLOW_VARIANT=eco do-6_report do-gds
 
 # ----------------------------------------------------------------------------
@@ -154,6 +167,17 @@ TOP_EARLY_INPUT ?= $(TOP_RESULTS)/1_2_yosys.v
 top-early: $(if $(filter %.odb,$(TOP_EARLY_INPUT)),top-place,top-synth)
 	cd $(TOP_ROOT) && signoff run signoff/rsc_top.toml --early $(TOP_EARLY_INPUT) \
 	    -j $(TOP_THREADS) --out build/signoff-early/rsc_top
+
+# Delay of the port buffers and channel wires between the die pins and the
+# partition pins, from which the partition budgets are derived
+.PHONY: top-channel-delay
+top-channel-delay:
+	$(TOP_ORFS) FLOW_VARIANT=$(VIEWS_STAGE) CORNERS=slow run RUN_SCRIPT=$(TOP_ROOT)/flow/rsc_top/channel_delay.tcl \
+	    RUN_LOG_NAME_STEM=channel_delay_slow CHANNEL_STAGE=6_final \
+	    CHANNEL_SPEF=$(TOP_ROOT)/build/signoff/rsc_top/parasitics/SS.spef
+	$(TOP_ORFS) FLOW_VARIANT=$(VIEWS_STAGE) CORNERS=fast run RUN_SCRIPT=$(TOP_ROOT)/flow/rsc_top/channel_delay.tcl \
+	    RUN_LOG_NAME_STEM=channel_delay_fast CHANNEL_STAGE=6_final \
+	    CHANNEL_SPEF=$(TOP_ROOT)/build/signoff/rsc_top/parasitics/FF.spef
 
 # ----------------------------------------------------------------------------
 # Supply points

@@ -99,3 +99,17 @@ driver = "BUFx2_ASAP7_75t_R"
 module = "ref_walker"
 text   = ["end else if (start) begin"]
 reason = "walker_start rises 16 cycles after the partition reset, inside the 128-cycle reset sweep, so all_1x is always set with it and the all_1x arm is taken instead"
+
+# Hand-off views, committed as make views writes them from the signed-off
+# database and sign-off's parasitics
+[[rebuilt]]
+committed = "views/rsc_part/rsc_part.lef"
+built     = "build/views/rsc_part/rsc_part.lef"
+
+[[rebuilt]]
+committed = "views/rsc_part/rsc_part_*.lib"
+built     = "build/views/rsc_part/rsc_part_*.lib"
+
+[[rebuilt]]
+committed = "views/rsc_part/rsc_part_pins.txt"
+built     = "build/views/rsc_part/rsc_part_pins.txt"

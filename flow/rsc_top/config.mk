@@ -32,7 +32,10 @@ export ABC_CLOCK_PERIOD_IN_PS = 1111
 export PART_ABSTRACT ?= $(PROJECT_ROOT)/build/rsc_top/abstract
 
 export ADDITIONAL_LEFS      = $(PART_ABSTRACT)/rsc_part.lef
-export ADDITIONAL_GDS       = $(PROJECT_ROOT)/build/rsc_part/results/asap7/rsc_part/eco/6_final.gds
+# The partition's layout comes from the same database as its abstract
+PART_GDS_ECO = $(PROJECT_ROOT)/build/rsc_part/results/asap7/rsc_part/eco/6_final.gds
+PART_GDS_BASE = $(PROJECT_ROOT)/build/rsc_part/results/asap7/rsc_part/base/6_final.gds
+export ADDITIONAL_GDS       = $(or $(wildcard $(PART_GDS_ECO)),$(PART_GDS_BASE))
 export ADDITIONAL_LIBS     += $(PART_ABSTRACT)/rsc_part_slow.lib
 export ADDITIONAL_SLOW_LIBS = $(PART_ABSTRACT)/rsc_part_slow.lib
 export ADDITIONAL_FAST_LIBS = $(PART_ABSTRACT)/rsc_part_fast.lib
