@@ -35,7 +35,11 @@ R06A  rsc_part --      clock tree      --         --          --        --      
 R06B  rsc_part --      sign-off (base) +23.8      0           -5.0      0        0     4,785.1      r06_part_rebuild
 R07A  rsc_top  --      clock tree      --         --          --        --       --    --           r07_top_route
 R07B  rsc_top  --      detailed route  -2.7       --          --        0        0     --           r07_top_route
+R08A  rsc_part --      ECO routing     --         --          --        --       --    --           r08_closure
+R08B  rsc_part 0f77a40 sign-off (ECO)  +21.2      0           +5.5      0        0     4,800        r08_closure
+R08C  rsc_top  0f77a40 sign-off (ECO)  +15.1      0           -120.0    0        0     2,720.6      r08_closure
 ===== ======== ======= =============== ========== =========== ========= ======== ===== ============ ====================
 
 The grid of the top was sized on run R07A's placement (r07_top_power_grid).
-Run R07B's slack is the flow's after repair at global routing.
+Run R07B's slack is the flow's after repair at global routing. Run R08C's
+hold figure is the shift mode's at the fast corner; func hold passes at every corner.

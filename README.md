@@ -12,14 +12,20 @@ It is implemented in ASAP7 with OpenROAD-flow-scripts at 900 MHz.
 
 ![rsc_top after routing](runs/rsc_top_routed.png)
 
-The RTL is frozen (specification, section 14). The walker change and the
-channel repeater listed there were made after run R04C, so neither level is
-signed off at present. The rebuilt partition (run R06B) fails sign-off only
-on 5 ps of hold, 18 slew pins and 5 unbuffered scan inputs, which its ECO
-stage repairs but does not yet route; the top (run R07B) is routed with no
-violation but has not been signed off. The block is **not signed off**; its
-open items stand in `signoff/pending`. The table below still gives the
-figures of runs R04C and R05D, the last complete sign-off runs.
+The RTL is frozen (specification, section 14). Both levels were rebuilt
+in run R08 (runs/r08_closure.rst, commit 0f77a40). The partition fails
+sign-off only on its VSS drop, 1.059% against 1.0%, at one clock buffer at
+a row end beside a macro. The top passes func timing at every corner, the
+port-register skew and its IR share (VDD 1.20%, VSS 1.34%), and is open on
+shift hold (-120 ps on the clk_ref to clk_core synchronizer inputs), 19
+slew pins, the typical-corner clock slew of 84 channel-stage clock pins,
+and two items caused by building it on the partition's earlier views. The
+block is **not signed off**; its open items stand in `signoff/pending`,
+and the table below gives runs R04C and R05D where R08 has no figure yet.
+
+Run R08 figures: rsc_part setup +21.2 ps, hold +5.5 ps, DRC and LVS clean,
+VDD drop within 1.0%, VSS 1.059%; rsc_top setup +15.1 ps, func hold met,
+shift hold -120 ps, DRC and LVS clean, drop VDD 1.20% and VSS 1.34%.
 
 ## Targets and results
 
