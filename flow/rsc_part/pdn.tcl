@@ -22,7 +22,12 @@ define_pdn_grid -name core -voltage_domains CORE -pins M6
 
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+# M5 pairs every 2.7 um, as over the SRAMs. At 5.4 um a row ending
+# against a macro's keep-out could stand up to 5.2 um from its last M2 to
+# M5 via and was fed from one end only; a BUFx24 of the clock tree at such a
+# row end dropped 7.41 mV on VSS (run R08). The same analysis on the clock
+# tree database gives 9.40 mV at 5.4 um and 3.67 mV at 2.7 um (run R09).
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
 add_pdn_connect -grid core -layers {M1 M2}
