@@ -2,9 +2,9 @@
 # eco.tcl : slew and port-buffer repair on the routed database
 # ============================================================================
 
-# Reads the routed base database with the sign-off parasitics, repairs what
-# the sign-off run found, and takes the wires off the nets that changed.
-# eco_route.tcl routes them in a session of its own.
+# Reads the routed base database with the sign-off run's extraction of it,
+# repairs slew, load and timing, and takes the wires off the nets that
+# changed. eco_route.tcl routes them in a session of its own.
 source $::env(SCRIPTS_DIR)/load.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -16,6 +16,9 @@ read_spef -corner slow $::env(ECO_PARASITICS)/SS.spef
 read_spef -corner fast $::env(ECO_PARASITICS)/FF.spef
 
 source $::env(LAYER_PARASITICS_FILE)
+
+# What the extraction finds, for the log
+report_check_types -max_slew -max_capacitance -violators
 
 set block [ord::get_db_block]
 set_dont_use $::env(DONT_USE_CELLS)
@@ -77,7 +80,18 @@ utl::info FLW 80 "$added input ports given a buffer"
 # Slew, capacitance and timing
 # ----------------------------------------------------------------------------
 
+# Repair judges each net on the extraction, but a net that it splits
+# loses its extracted parasitics, and its new halves are timed as bare
+# pins. Run R08's ECO so put a BUFx2 at the driver end of 115 um channel
+# nets and left 19 pins at up to 444 ps. The new buffers are therefore
+# BUFx4 or stronger, which drive such a net within the limit. Global-routing
+# estimates cannot stand in: on the routed database they lack the routes
+# of some nets (RSZ-0074), and they read some extracted misses below the
+# margin (run R09: 18 pins at up to 353 ps).
+set weak_buffers [get_lib_cells {*/BUFx2_ASAP7_75t_* */BUFx3_ASAP7_75t_*}]
+set_dont_use $weak_buffers
 repair_design -slew_margin 20 -cap_margin 10
+unset_dont_use $weak_buffers
 repair_timing -setup -hold -hold_margin 5 -verbose
 
 # ----------------------------------------------------------------------------
