@@ -167,40 +167,45 @@ set_output_delay {*}$ref_outside -min 0 [get_ports {scan_out[103]}]
 # clk_ref crossings
 # ----------------------------------------------------------------------------
 
-# Every bound here is one core period, so a crossing word is settled at the
-# far side well before the next sample, whichever clock samples it.
-set crossing_bound 1111
-
 # In shift the tester runs every clock at 10 ns with aligned edges, so the
 # three clocks are timed as one and the scan paths of each domain keep
-# their hold checks. Only the functional modes treat clk_ref as
+# their hold checks. Only the functional mode treats clk_ref as
 # asynchronous.
+#
+# The flow repairs one database for both modes, so it keeps the bounds of
+# func and the hold checks of shift: the hold delay that shift needs on a
+# crossing goes in, and the bound limits what it may add. Every bound here
+# is one core period, so a crossing word is settled at the far side well
+# before the next sample, whichever clock samples it.
+set crossing_bound 1111
+set crossings {
+    clk_ref clk_core
+    clk_core clk_ref
+    clk_cfg clk_ref
+    clk_ref clk_cfg
+}
 if {$sdc_mode ne "shift"} {
-    # The slot count (Gray code) and restart_req go from time_base into the
-    # two-flop synchronizer of slot_sync. The bound keeps the Gray bits
-    # within one core cycle of each other, and hold is meaningless between
-    # asynchronous clocks.
-    set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_ref] -to [get_clocks clk_core]
-    set_false_path -hold -from [get_clocks clk_ref] -to [get_clocks clk_core]
-
-    # restart_ack is a handshake level from slot_sync into the synchronizer
-    # of time_base, bounded and without hold because the clocks are
-    # asynchronous.
-    set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_ref]
-    set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_ref]
-
-    # BASE_INTERVAL request: bi_req is a level into the synchronizer of
-    # time_base, and bi_write and bi_wdata are held from before bi_req
-    # rises until the acknowledge returns, so they are bounded like the
-    # level.
-    set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_cfg] -to [get_clocks clk_ref]
-    set_false_path -hold -from [get_clocks clk_cfg] -to [get_clocks clk_ref]
-
-    # BASE_INTERVAL answer: bi_ready and bi_ack are levels into the
-    # synchronizer of axil_regs, and bi_rdata is held while bi_ack is high,
-    # so all three are bounded alike.
-    set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_ref] -to [get_clocks clk_cfg]
-    set_false_path -hold -from [get_clocks clk_ref] -to [get_clocks clk_cfg]
+    # clk_ref to clk_core: the slot count (Gray code) and restart_req go
+    #   from time_base into the two-flop synchronizer of slot_sync. The
+    #   bound keeps the Gray bits within one core cycle of each other.
+    # clk_core to clk_ref: restart_ack is a handshake level from slot_sync
+    #   into the synchronizer of time_base.
+    # clk_cfg to clk_ref: bi_req is a level into the synchronizer of
+    #   time_base, and bi_write and bi_wdata are held from before bi_req
+    #   rises until the acknowledge returns, so they are bounded like the
+    #   level.
+    # clk_ref to clk_cfg: bi_ready and bi_ack are levels into the
+    #   synchronizer of axil_regs, and bi_rdata is held while bi_ack is
+    #   high, so all three are bounded alike.
+    foreach {from to} $crossings {
+        set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks $from] -to [get_clocks $to]
+    }
+}
+if {$sdc_mode eq "func"} {
+    # Hold is meaningless between asynchronous clocks.
+    foreach {from to} $crossings {
+        set_false_path -hold -from [get_clocks $from] -to [get_clocks $to]
+    }
 }
 
 # ----------------------------------------------------------------------------

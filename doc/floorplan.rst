@@ -257,9 +257,22 @@ registers, so this balance lets the partition budgets be derived from those
 of the top. ``clk_cfg`` gets a root delay chain matched to the top's
 ``clk_core`` registers, because the two clocks are timed as synchronous, and
 ``clk_ref`` is matched the same way, because the three clocks are timed as
-one in test ("Friarbird-RSC specification", section 2.3). The flat timing
-script reports the skew between them. The SRAM clock pins join the register
-tree of their partition.
+one in test ("Friarbird-RSC specification", section 2.3). Both are matched
+to the east region's registers where those stand later than the
+partitions' with a one-buffer chain. The flat timing script reports the
+skew between them. The SRAM clock pins join the register tree of their
+partition.
+
+Every clock wire longer than 50 um is repeated with BUFx12f, the east
+region's feed included: its chain starts at a node of the partition tree
+about 220 um west of the region, and unrepeated that wire took 135 ps (FF)
+to 158 ps (SS) in sign-off's extraction, far above the placement estimate
+that the chains are sized on, so the east region's registers stood about
+140 ps behind ``clk_ref`` at FF (run R08). The local trees are built with
+clusters of at most 16 sinks and 25 um, because a channel segment is a
+column about 4 um wide and the tree builder's own choice (20 sinks, 50 um)
+ran a leaf net 72 um up a column, whose clock pins saw 91 ps at TT against
+the 60 ps limit (run R08).
 
 The partition's internal register latency is the mean latency from its
 ``clk_core`` pin to its registers in its own routed database, extracted by

@@ -99,6 +99,13 @@ export ENABLE_DPO = 0
 # ----------------------------------------------------------------------------
 
 export SKIP_CTS_REPAIR_TIMING = 1
+
+# The channel segments are columns about 4 um wide and 115 um high. With
+# the tree builder's own choice (20 sinks, 50 um) a leaf net ran 72 um up a
+# column and its clock pins saw 91 ps at the typical corner against 60 ps
+# (run R08), so the clusters are kept smaller.
+export CTS_CLUSTER_DIAMETER = 25
+export CTS_CLUSTER_SIZE     = 16
 export PRE_CTS_TCL            = $(TOP_DIR)/pre_cts.tcl
 export POST_CTS_TCL           = $(TOP_DIR)/post_cts.tcl
 

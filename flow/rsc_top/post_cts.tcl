@@ -154,8 +154,22 @@ dict for {segment name} $::segment_roots {
         # The top logic's tree holds the clock gates and 400 registers, and
         # arrived 65 ps late from the last partition's pin with a single
         # delay buffer (run R07A), so its chain starts four buffers up the
-        # partition tree.
-        $first connect [upstream_net [partition_leaf $partition] 4]
+        # partition tree. That node stands about 220 um west of the chain;
+        # the wire gets repeaters like the partition tree, because unrepeated
+        # it was 135 ps (fast) to 158 ps (slow) in extraction, far above
+        # the placement estimate, and put the top's registers behind
+        # clk_ref and clk_cfg (run R08).
+        set source [upstream_net [partition_leaf $partition] 4]
+        set source_x $x
+        foreach iterm [$source getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set source_x [expr {double([lindex [[$iterm getInst] getLocation] 0]) / $dbu}]
+            }
+        }
+        foreach load [repeated_wire ${name}_feed $tree_master $source_x $x $channel_y \
+                          [list $first] $segment_limit] {
+            $load connect $source
+        }
     } else {
         $first connect [partition_leaf $partition]
     }
@@ -327,9 +341,13 @@ for {set round 0} {$round < 8} {incr round} {
 
     set moved 0
     set report {}
+    # clk_cfg and clk_ref meet the top logic's clk_core registers, which
+    # may stand behind the partitions' when their chain is down to one
+    # buffer.
+    set top_target [expr {max($target, [dict get $means 8])}]
     dict for {key chain} $chains {
         set mean [dict get $means $key]
-        set miss [expr {$target - $mean}]
+        set miss [expr {($key in {clk_cfg clk_ref} ? $top_target : $target) - $mean}]
         lappend report [format "%s %.1f/%d" $key [expr {$mean * 1e12}] [llength $chain]]
         if {[dict exists $history $key]} {
             lassign [dict get $history $key] last_mean last_length
@@ -354,8 +372,9 @@ for {set round 0} {$round < 8} {incr round} {
         }
         dict set chains $key $changed
     }
-    utl::info FLW 55 [format "Balance round %d: target %.1f ps (pins %.1f + %.1f), %s" $round \
-        [expr {$target * 1e12}] [expr {$pin_mean * 1e12}] [expr {$internal * 1e12}] [join $report ", "]]
+    utl::info FLW 55 [format "Balance round %d: target %.1f ps (pins %.1f + %.1f), clk_cfg and clk_ref %.1f ps, %s" \
+        $round [expr {$target * 1e12}] [expr {$pin_mean * 1e12}] [expr {$internal * 1e12}] \
+        [expr {$top_target * 1e12}] [join $report ", "]]
     if {!$moved} {
         break
     }
