@@ -330,6 +330,18 @@ partition and 60 mW for the block.
 8.1 Power grid
 --------------
 
+The partition grid has M1 and M2 rails on every row, M5 pairs (0.12 um,
+0.072 um apart) every 2.7 um and M6 pairs (0.288 um) every 5.4 um, which
+are its supply pins. The M5 pairs stop half way into the row keep-out
+around each SRAM, and over the SRAMs a pair every 2.7 um joins their M4
+rails to M6. With M5 pairs every 5.4 um, a row that ends against an SRAM's
+keep-out stood up to 5.2 um from its last via to M5 and was fed from one
+end; a clock buffer at such a row end dropped 7.41 mV on VSS against the
+partition's 7.0 mV (run R08). At 2.7 um the worst drop is 1.70 mV on VDD
+and 1.68 mV on VSS (run R09B), and M5 carries 17% of the partition's wire.
+
+The top grid is laid out for the partitions' current.
+
 Each partition draws 29.6 mW, or 42.3 mA on each rail. Sign-off sees a
 partition through its abstract and joins that current to the middle of
 each of its 21 M6 supply pins, so about 2 mA per pin enters the top grid
