@@ -88,10 +88,163 @@ utl::info FLW 80 "$added input ports given a buffer"
 # estimates cannot stand in: on the routed database they lack the routes
 # of some nets (RSZ-0074), and they read some extracted misses below the
 # margin (run R09: 18 pins at up to 353 ps).
-set weak_buffers [get_lib_cells {*/BUFx2_ASAP7_75t_* */BUFx3_ASAP7_75t_*}]
-set_dont_use $weak_buffers
-repair_design -slew_margin 20 -cap_margin 10
-unset_dont_use $weak_buffers
+#
+# At the top the misses are on long nets between channel segments, and
+# even a BUFx4f at the driver end left 8 pins at up to 403 ps (run R09C).
+# With ECO_MIDPOINT set, the nets that the extraction puts within 10% of
+# the slew limit instead get a BUFx6f midway between their driver and the
+# loads that miss, and the resizer does not repair slew.
+if {[info exists ::env(ECO_MIDPOINT)] && $::env(ECO_MIDPOINT) eq "1"} {
+    set limit 320.0
+    set_max_transition [expr {0.9 * $limit}] [current_design]
+    utl::teeStringBegin
+    report_check_types -max_slew -violators
+    set report [utl::teeStringEnd]
+    set_max_transition $limit [current_design]
+
+    # Loads that miss, by net
+    set missing [dict create]
+    set unparsed 0
+    foreach line [split $report "\n"] {
+        if {![string match "*VIOLATED*" $line]} {
+            continue
+        }
+        if {![regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+[-\d.]+ \(VIOLATED\)} $line -> pin_name]} {
+            incr unparsed
+            continue
+        }
+        set pin [get_pins -quiet $pin_name]
+        if {$pin eq ""} {
+            incr unparsed
+            continue
+        }
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm eq "NULL" || [$iterm isOutputSignal]} {
+            continue
+        }
+        dict lappend missing [[$iterm getNet] getName] $iterm
+    }
+    if {$unparsed} {
+        utl::error FLW 86 "$unparsed slew report lines not understood"
+    }
+
+    set midpoint_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_R]
+    set index 0
+    dict for {net_name loads} $missing {
+        set net [$block findNet $net_name]
+        set driver_x ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                lassign [[$iterm getInst] getLocation] driver_x driver_y
+            }
+        }
+        foreach bterm [$net getBTerms] {
+            set box [$bterm getBBox]
+            set driver_x [$box xMin]
+            set driver_y [$box yMin]
+        }
+        if {$driver_x eq ""} {
+            utl::error FLW 87 "net $net_name has no driver"
+        }
+        set sum_x 0
+        set sum_y 0
+        foreach load $loads {
+            lassign [[$load getInst] getLocation] x y
+            incr sum_x $x
+            incr sum_y $y
+        }
+        set x [expr {($driver_x + $sum_x / [llength $loads]) / 2}]
+        set y [expr {($driver_y + $sum_y / [llength $loads]) / 2}]
+        set name eco_midpoint_$index
+        set buffer [odb::dbInst_create $block $midpoint_master $name]
+        set buffered [odb::dbNet_create $block ${name}_net]
+        foreach load $loads {
+            $load disconnect
+            $load connect $buffered
+        }
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $buffered
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        incr index
+    }
+    utl::info FLW 88 "$index nets given a midpoint buffer"
+} else {
+    set weak_buffers [get_lib_cells {*/BUFx2_ASAP7_75t_* */BUFx3_ASAP7_75t_*}]
+    set_dont_use $weak_buffers
+    repair_design -slew_margin 20 -cap_margin 10
+    unset_dont_use $weak_buffers
+}
+
+# Clock leaves. A leaf of a channel segment's tree may run 72 um up its
+# column (run R09C: 42 register clock pins at up to 78.5 ps at TT against
+# 60 ps). With ECO_CLOCK_SPLIT set, every leaf whose register clock pins
+# the extraction puts above 54 ps at the slow corner (60 ps less 10%; the
+# slow corner reads about the typical one's slew on such wire-bound
+# leaves) gets a BUFx12f midway between its driver and those pins, which
+# halves the wire that either side drives.
+if {[info exists ::env(ECO_CLOCK_SPLIT)] && $::env(ECO_CLOCK_SPLIT) eq "1"} {
+    # The slew limit on clock pins is not among the SDC's, so each
+    # register clock pin is read in turn.
+    set_propagated_clock [all_clocks]
+    set late [dict create]
+    set read 0
+    foreach pin [all_registers -clock_pins] {
+        set slew [get_property $pin slew_max]
+        if {![string is double -strict $slew]} {
+            utl::error FLW 89 "no slew on [get_full_name $pin]"
+        }
+        incr read
+        if {$slew <= 54.0} {
+            continue
+        }
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm eq "NULL"} {
+            continue
+        }
+        dict lappend late [[$iterm getNet] getName] $iterm
+    }
+    utl::info FLW 92 "$read register clock pins read, [dict size $late] leaves with pins above 54 ps"
+
+    set split_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+    set index 0
+    dict for {net_name sinks} $late {
+        set net [$block findNet $net_name]
+        set driver_x ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                lassign [[$iterm getInst] getLocation] driver_x driver_y
+            }
+        }
+        if {$driver_x eq ""} {
+            utl::error FLW 90 "clock net $net_name has no driving cell"
+        }
+        set sum_x 0
+        set sum_y 0
+        foreach sink $sinks {
+            lassign [[$sink getInst] getLocation] x y
+            incr sum_x $x
+            incr sum_y $y
+        }
+        set x [expr {($driver_x + $sum_x / [llength $sinks]) / 2}]
+        set y [expr {($driver_y + $sum_y / [llength $sinks]) / 2}]
+        set name eco_clock_split_$index
+        set buffer [odb::dbInst_create $block $split_master $name]
+        set split_net [odb::dbNet_create $block ${name}_net]
+        $split_net setSigType CLOCK
+        foreach sink $sinks {
+            $sink disconnect
+            $sink connect $split_net
+        }
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $split_net
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        incr index
+    }
+    utl::info FLW 91 "$index clock leaves split"
+}
+
 repair_timing -setup -hold -hold_margin 5 -verbose
 
 # ----------------------------------------------------------------------------

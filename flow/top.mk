@@ -145,7 +145,8 @@ top-eco-stage:
 	for attempt in 1 2 3; do \
 	    $(TOP_ORFS) NUM_CORES=8 FLOW_VARIANT=eco run RUN_SCRIPT=$(TOP_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco_$$attempt \
 	        ECO_BASE=$(TOP_RESULTS) ECO_SDC_FILE=$(TOP_ROOT)/constraints/rsc_top.sdc \
-	        ECO_PARASITICS=$(TOP_ROOT)/build/signoff-base/rsc_top/parasitics ECO_REROUTE=$(TOP_ECO)/reroute.txt && \
+	        ECO_PARASITICS=$(TOP_ROOT)/build/signoff-base/rsc_top/parasitics ECO_REROUTE=$(TOP_ECO)/reroute.txt \
+	        ECO_MIDPOINT=1 && \
 	    $(TOP_ORFS) NUM_CORES=8 FLOW_VARIANT=eco run RUN_SCRIPT=$(TOP_ROOT)/flow/eco_route.tcl RUN_LOG_NAME_STEM=6_0_eco_route_$$attempt \
 	        ECO_REROUTE=$(TOP_ECO)/reroute.txt && break; \
 	    test -f $(TOP_ECO)/reroute.txt && test $$(wc -l < $(TOP_ECO)/reroute.txt) -eq $$attempt -a $$attempt -lt 3 || exit 1; \
