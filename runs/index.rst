@@ -38,8 +38,14 @@ R07B  rsc_top  --      detailed route  -2.7       --          --        0       
 R08A  rsc_part --      ECO routing     --         --          --        --       --    --           r08_closure
 R08B  rsc_part 0f77a40 sign-off (ECO)  +21.2      0           +5.5      0        0     4,800        r08_closure
 R08C  rsc_top  0f77a40 sign-off (ECO)  +15.1      0           -120.0    0        0     2,720.6      r08_closure
+R09A  rsc_part --      clock tree      --         --          --        --       --    --           r09_closure
+R09X  rsc_top  --      detailed route  --         --          -12.4     0        0     --           r09_closure
+R09B  rsc_part 8d76798 sign-off (ECO)  +8.1       0           +5.1      0        0     4,782.8      r09_closure
+R09C  rsc_top  bc1ec3c sign-off (ECO)  +18.2      0           +3.0      0        0     2,716.8      r09_closure
 ===== ======== ======= =============== ========== =========== ========= ======== ===== ============ ====================
 
 The grid of the top was sized on run R07A's placement (r07_top_power_grid).
 Run R07B's slack is the flow's after repair at global routing. Run R08C's
 hold figure is the shift mode's at the fast corner; func hold passes at every corner.
+Run R09X's hold figure is shift's at the fast corner in the flow's own
+extraction, before any ECO.

@@ -10,59 +10,64 @@ sub-banks each) and a top level (`rsc_top`) with the AXI4-Lite register file,
 the refresh time base, the uncorrectable-error log and the fast-row counts.
 It is implemented in ASAP7 with OpenROAD-flow-scripts at 900 MHz.
 
-![rsc_top after routing](runs/rsc_top_routed.png)
+![rsc_top after routing, run R09](runs/rsc_top_routed_r09.png)
 
 The RTL is frozen (specification, section 14). Both levels were rebuilt
-in run R08 (runs/r08_closure.rst, commit 0f77a40). The partition fails
-sign-off only on its VSS drop, 1.059% against 1.0%, at one clock buffer at
-a row end beside a macro. The top passes func timing at every corner, the
-port-register skew and its IR share (VDD 1.20%, VSS 1.34%), and is open on
-shift hold (-120 ps on the clk_ref to clk_core synchronizer inputs), 19
-slew pins, the typical-corner clock slew of 84 channel-stage clock pins,
-and two items caused by building it on the partition's earlier views. The
-block is **not signed off**; its open items stand in `signoff/pending`,
-and the table below gives runs R04C and R05D where R08 has no figure yet.
-
-Run R08 figures: rsc_part setup +21.2 ps, hold +5.5 ps, DRC and LVS clean,
-VDD drop within 1.0%, VSS 1.059%; rsc_top setup +15.1 ps, func hold met,
-shift hold -120 ps, DRC and LVS clean, drop VDD 1.20% and VSS 1.34%.
+in run R09 (runs/r09_closure.rst, commits 47ebe28 to the commit that
+records it). **rsc_part is signed off**: SIGNOFF PASS with its figures
+recorded in runs/signoff.csv (run R09B). **rsc_top is not signed off**: it
+passes setup and hold in both modes at every corner, its IR share, DRC,
+LVS, the macro and level checks and its die-area goal, and is open on the
+clock slew of 42 channel-stage clock pins (78.5 ps at the typical corner
+against 60 ps), on slew pins left by its ECO (see the table), and on its
+record, which waits for a passing run. The project's flat timing across
+the hierarchy fails by 24.2 ps (setup, slow) and 8.4 ps (hold, fast); the
+clock-tree, SLVT, outline and scan-shift checks pass. Every open item
+stands in `signoff/pending` with its figure and cause.
 
 ## Targets and results
 
 The table lists the specification's targets against the measured results,
-with the run that made each figure. Partition figures come from the
-sign-off run of commit 91d9538 (runs/r04_part_route, run C).
+with the run that made each figure. Runs R09B and R09C are the sign-off
+runs of the partition and the top (runs/r09_closure.rst); their figures
+are those of commit 26df2dd (partition) and of the commit that records
+run R09 (top).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Demand rate, lowest partition | >= 0.85 per cycle | 0.914 | `signoff run`, bench, both levels, commit 91d9538 |
+| Demand rate, lowest partition | >= 0.85 per cycle | 0.914 | R09B and R09C, bench |
 | Demand latency | <= 4 cycles | 3 | same |
 | Class-update latency | <= 5 cycles | 5 | same |
-| rsc_part setup slack, func, SS / TT / FF | >= 0 | +22.6 / +146.9 / +217.9 ps | R04C |
-| rsc_part hold slack, func, SS / TT / FF | >= 0 | +25.0 / +14.5 / +4.7 ps | R04C |
-| rsc_part setup and hold, shift | >= 0 | +3,578 ps, +4.7 ps | R04C |
-| rsc_part DRC, routing, LVS | clean | 0, 0, pass | R04C |
-| rsc_part static IR drop | <= 1.0% | 0.67% (4.7 mV) | R04C |
-| rsc_part power, workload | -- | 29.6 mW | R04C |
-| rsc_part utilization | 53% | 58.9% after routing (53% at floorplan) | R04C, `scripts/check_outline.py` |
-| rsc_part SLVT share | <= 25% | 0.3% | R04C, `scripts/slvt_share.py` |
-| rsc_part outline | 107.892 x 110.160 um | 107.892 x 110.160 um | R04C |
-| rsc_top outline | 932.256 x 130.140 um (7.16:1) | 932.256 x 130.140 um | specification, section 14 |
-| Coverage, lines and branches | >= 90% | 100% and 100% at both levels | `signoff run --only coverage` |
-| Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 at both levels | `signoff run --only mutants` |
-| Scan shift, every chain | pass | rsc_part 12 chains of 474 or 475, pass | `make scan-shift-part` |
-| rsc_top setup slack, func, SS / TT / FF | >= 0 | -521 / -283 / -136 ps | R05D |
-| rsc_top hold slack, func, SS / TT / FF | >= 0 | -39 / -150 / -218 ps | R05D |
-| rsc_top hold slack, shift, SS / FF | >= 0 | -838 / -639 ps | R05D |
-| rsc_top DRC, routing, LVS | clean | 0, 0, pass | R05D |
-| rsc_top static IR drop | <= 1.5% | VDD 9.55%, VSS 7.63% | R05D |
-| rsc_top power, workload, with the partitions | -- | 243.9 mW | R05D |
-| rsc_top SLVT share | <= 25% | 0.2% | R05D, `scripts/slvt_share.py` |
-| Flat timing, func slow | >= 0 | setup -521.4 ps, hold -47.4 ps | R05D, `scripts/flat_timing.tcl` |
-| Partition clock pins, flat, slow | equal latency | 681 to 697 ps | R05D, `scripts/clock_tree.tcl` |
-| Scan shift, top | pass | 104 chains, 47,580 flops, pass | `make scan-shift-top` on R05D |
-| Sign-off, rsc_part | SIGNOFF PASS | SIGNOFF PASS | R04C |
-| Sign-off, rsc_top | SIGNOFF PASS | FAIL (slack, clocks, electrical, ir, record) | R05D |
+| Refresh delay under a report flood | within the class interval | 11 slots | same |
+| rsc_part setup slack, func, SS / TT / FF | >= 0 | +8.1 / +143.7 / +211.7 ps | R09B |
+| rsc_part hold slack, func, SS / TT / FF | >= 0 | +19.9 / +14.8 / +5.1 ps | R09B |
+| rsc_part setup and hold, shift | >= 0 | +3,584 ps, +5.1 ps | R09B |
+| rsc_part DRC, routing, LVS | clean | pass, 0, pass | R09B |
+| rsc_part static IR drop, VDD / VSS | <= 1.0% | 0.244% / 0.240% | R09B |
+| rsc_part power, workload | -- | 29.5 mW | R09B |
+| rsc_part clock skew, clock slew (TT) | slew <= 60 ps | 58.3 ps, 45.4 ps | R09B |
+| rsc_part cell area, utilization | 53% at the floorplan | 4,783 um2, 56.8% after routing | R09B |
+| rsc_part SLVT share | <= 25% | 0.4% | R09B, `scripts/slvt_share.py` |
+| rsc_part outline, die area | 107.892 x 110.160 um, 11,886 um2 | same, goal met | R09B |
+| rsc_top outline, die area | 932.256 x 130.140 um, 121,324 um2 | same, goal met | R09C |
+| Coverage, lines and branches | >= 90% | 100% and 100% at both levels | R09B, R09C |
+| Mutants caught | 26 of 30, 14 of 20 | all at both levels | R09B, R09C |
+| rsc_top setup slack, func, SS / TT / FF | >= 0 | +18.2 / +170.0 / +256.0 ps | R09C |
+| rsc_top hold slack, func, SS / TT / FF | >= 0 | +22.0 / +15.1 / +3.0 ps | R09C |
+| rsc_top setup and hold, shift | >= 0 | +1,057 ps, +3.0 ps | R09C |
+| rsc_top DRC, routing, LVS | clean | pass, 0, pass | R09C |
+| rsc_top static IR drop, VDD / VSS | <= 1.5% (top share) | 1.17% / 1.44% | R09C |
+| rsc_top power, workload, with the partitions | -- | 242.8 mW | R09C |
+| rsc_top clock slew (TT) | <= 60 ps | 78.5 ps on 42 of 2,117 pins | R09C |
+| rsc_top port-register skew | <= 55.6 ps | 14.4 ps | R09C |
+| rsc_top slew pins | <= 320 ps | 8 pins over, worst 403 ps | R09C |
+| rsc_top SLVT share | <= 25% | 0.1% | R09C, `scripts/slvt_share.py` |
+| Flat timing, func, slow / fast | >= 0 | setup -24.2 ps / hold -8.4 ps | R09C, `scripts/flat_timing.tcl` |
+| Flat timing, shift, slow / fast | >= 0 | pass / hold -8.4 ps | R09C, `scripts/flat_timing.tcl` |
+| Clock balance across levels, slow / fast | within 55.6 ps | partitions 23.7 / 20.7 ps apart, top -11.9 / -12.9 ps, clk_cfg -18.9 / -43.9 ps | R09C, `scripts/clock_tree.tcl` |
+| Scan shift, every chain | pass | rsc_part 12 chains, rsc_top 104 chains (47,687 flops), pass | R09B, R09C, `make scan-shift-part scan-shift-top` |
+| Sign-off, rsc_part | SIGNOFF PASS | SIGNOFF PASS | R09B |
+| Sign-off, rsc_top | SIGNOFF PASS | FAIL: open on clocks, electrical and record; slack, macros and levels failed only on their pending rows, which had nothing left to fail and are removed | R09C |
 
 Open items stand in `signoff/pending`.
 
