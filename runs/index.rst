@@ -42,10 +42,12 @@ R09A  rsc_part --      clock tree      --         --          --        --      
 R09X  rsc_top  --      detailed route  --         --          -12.4     0        0     --           r09_closure
 R09B  rsc_part 8d76798 sign-off (ECO)  +8.1       0           +5.1      0        0     4,782.8      r09_closure
 R09C  rsc_top  bc1ec3c sign-off (ECO)  +18.2      0           +3.0      0        0     2,716.8      r09_closure
+R09D  rsc_top  720de05 sign-off, part  pass       0           pass      0        --    --           r09_closure
 ===== ======== ======= =============== ========== =========== ========= ======== ===== ============ ====================
 
 The grid of the top was sized on run R07A's placement (r07_top_power_grid).
 Run R07B's slack is the flow's after repair at global routing. Run R08C's
 hold figure is the shift mode's at the fast corner; func hold passes at every corner.
 Run R09X's hold figure is shift's at the fast corner in the flow's own
-extraction, before any ECO.
+extraction, before any ECO. Run R09D is a sign-off of the layout and
+timing checks only, whose DRC had not finished when it was recorded.

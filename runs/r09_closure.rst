@@ -233,3 +233,46 @@ clock leaf whose register clock pins the extraction puts above 54 ps at
 the slow corner; it found 9 such leaves on the same database. Its detailed routing
 started at 2,735 violations and was stopped for time after the first
 pass, so it is not part of the flow yet and no figure of it exists.
+
+R09D was judged with ``signoff run -D stage=eco2 --only`` on the layout,
+timing and netlist checks (lock, structure, equivalence, gate-level
+simulation, placement, macros, grid, routing, power, IR, DRC, LVS,
+corners, parasitics, slack, clocks, electrical, constraints, views,
+levels, goals, size, crossings); the RTL checks (bench, coverage,
+mutants) are R09C's, on the same RTL. Its views were rebuilt from this
+database and are the committed ones; ``rebuilt`` passes.
+
+========================================= =====================================
+Item                                      R09D
+========================================= =====================================
+Slack, every mode and corner              pass (36 of 36 items)
+Slew pins over 320 ps                     1 at every corner: the input of
+                                          ``eco_midpoint_0``, 528 ps (SS)
+Clock slew (TT)                           79.7 ps on 42 of 2,117 pins
+IR, macros, routing, LVS, equivalence,    pass
+gate-level simulation, views
+DRC, levels, goals                        not finished when this record was
+                                          written; R09C passes all three
+========================================= =====================================
+
+The one pin left is the input of the first midpoint buffer. Its net ran
+about 500 um along the south channel from ``place15857`` (BUFx6f, x =
+781 um), and one buffer midway leaves two 248 um runs. Such a net needs a
+buffer every 100 um or so; the midpoint stage is to place that many along
+the line from the driver to its loads.
+
+7. Open and next
+================
+
+* Clock slew: keep each channel segment's leaf buffers beside their sinks,
+  for instance a root per half column (north and south channel registers)
+  or a limit on the distance between the tree's buffers, and rebuild the
+  top from its clock tree; or route the clock-leaf split stage of
+  section 6 to the end and judge it.
+* Slew: buffers every 100 um on the ECO's long nets.
+* Flat timing: derive the partition budgets from the routed top's port
+  and channel delays (``make top-channel-delay``, not yet run) and close
+  the partition against them; find the 8.4 ps hold miss at FF.
+* Clock balance across corners: chains of BUFx4 scale by about 1.8 from
+  FF to SS and the partition tree by about 1.35, so ``clk_cfg`` matched at
+  SS stands 44 ps early at FF.

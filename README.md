@@ -19,8 +19,9 @@ recorded in runs/signoff.csv (run R09B). **rsc_top is not signed off**: it
 passes setup and hold in both modes at every corner, its IR share, DRC,
 LVS, the macro and level checks and its die-area goal, and is open on the
 clock slew of 42 channel-stage clock pins (78.5 ps at the typical corner
-against 60 ps), on slew pins left by its ECO (see the table), and on its
-record, which waits for a passing run. The project's flat timing across
+against 60 ps), on one slew pin left by its ECO (528 ps against 320 ps,
+run R09D), and on its record, which waits for a passing run. The committed
+views of the top are R09D's. The project's flat timing across
 the hierarchy fails by 24.2 ps (setup, slow) and 8.4 ps (hold, fast); the
 clock-tree, SLVT, outline and scan-shift checks pass. Every open item
 stands in `signoff/pending` with its figure and cause.
@@ -58,9 +59,9 @@ run R09 (top).
 | rsc_top DRC, routing, LVS | clean | pass, 0, pass | R09C |
 | rsc_top static IR drop, VDD / VSS | <= 1.5% (top share) | 1.17% / 1.44% | R09C |
 | rsc_top power, workload, with the partitions | -- | 242.8 mW | R09C |
-| rsc_top clock slew (TT) | <= 60 ps | 78.5 ps on 42 of 2,117 pins | R09C |
+| rsc_top clock slew (TT) | <= 60 ps | 78.5 ps (R09C), 79.7 ps (R09D), on 42 of 2,117 pins | R09C, R09D |
 | rsc_top port-register skew | <= 55.6 ps | 14.4 ps | R09C |
-| rsc_top slew pins | <= 320 ps | 8 pins over, worst 403 ps | R09C |
+| rsc_top slew pins | <= 320 ps | 8 pins over, worst 403 ps (R09C); 1 pin, 528 ps, after the midpoint ECO (R09D) | R09C, R09D |
 | rsc_top SLVT share | <= 25% | 0.1% | R09C, `scripts/slvt_share.py` |
 | Flat timing, func, slow / fast | >= 0 | setup -24.2 ps / hold -8.4 ps | R09C, `scripts/flat_timing.tcl` |
 | Flat timing, shift, slow / fast | >= 0 | pass / hold -8.4 ps | R09C, `scripts/flat_timing.tcl` |
