@@ -246,13 +246,15 @@ about 480 um apart within the skew that the integration notes give.
 
 From the pin, a balanced tree drives the eight partition clock pins with
 equal latency. The top's own ``clk_core`` registers stand in nine segments:
-the channel beside each partition (its channel stage, port registers and
-repeater) and the east region. Each segment has its own root buffer and
-local tree. After the tree is built, each segment root is fed from the
-partition tree's leaf net at that partition through a chain of delay
-buffers, and the chains are sized so that the segment's mean register
-arrival equals the partition pin latency plus the partition's internal
-register latency. The port budgets count from the mean arrival at the port
+the channels beside each partition (its channel stage, port registers and
+repeater) and the east region. Each partition's north and south channels
+have a root buffer each, at the middle of their registers, and the east
+region has one; the tree builder makes a local tree from each root. After
+the tree is built, each root is fed from the partition tree's leaf net at
+that partition through a chain of delay buffers beside the root, a south
+channel's through BUFx12f repeaters down the row gap, and the chains are
+sized so that the mean register arrival of each root equals the partition
+pin latency plus the partition's internal register latency. The port budgets count from the mean arrival at the port
 registers, so this balance lets the partition budgets be derived from those
 of the top. ``clk_cfg`` gets a root delay chain matched to the top's
 ``clk_core`` registers, because the two clocks are timed as synchronous, and
@@ -269,10 +271,13 @@ about 220 um west of the region, and unrepeated that wire took 135 ps (FF)
 to 158 ps (SS) in sign-off's extraction, far above the placement estimate
 that the chains are sized on, so the east region's registers stood about
 140 ps behind ``clk_ref`` at FF (run R08). The local trees are built with
-clusters of at most 16 sinks and 25 um, because a channel segment is a
-column about 4 um wide and the tree builder's own choice (20 sinks, 50 um)
-ran a leaf net 72 um up a column, whose clock pins saw 91 ps at TT against
-the 60 ps limit (run R08).
+clusters of at most 16 sinks and 25 um. With one root per segment at mid
+height between its north and south channels, the tree builder placed the
+south channel's leaf buffer at mid height as well, and that leaf net ran
+72 um down the row gap: its clock pins saw 91 ps at TT against the 60 ps
+limit with the builder's own clusters (20 sinks, 50 um; run R08) and
+78.5 ps with the smaller ones (run R09C). The south channels have had a
+root of their own since run R10.
 
 The partition's internal register latency is the mean latency from its
 ``clk_core`` pin to its registers in its own routed database, extracted by

@@ -92,8 +92,12 @@ utl::info FLW 80 "$added input ports given a buffer"
 # At the top the misses are on long nets between channel segments, and
 # even a BUFx4f at the driver end left 8 pins at up to 403 ps (run R09C).
 # With ECO_MIDPOINT set, the nets that the extraction puts within 10% of
-# the slew limit instead get a BUFx6f midway between their driver and the
-# loads that miss, and the resizer does not repair slew.
+# the slew limit instead get BUFx6f repeaters, evenly spaced on the line
+# from their driver to the loads that miss, and the resizer does not repair
+# slew. One buffer midway left a 500 um net with two 248 um runs, and its
+# input at 528 ps (run R09D); the slew of such a wire-bound run grows with
+# the square of its length, so the runs are kept to 120 um at most.
+set midpoint_spacing 120.0
 if {[info exists ::env(ECO_MIDPOINT)] && $::env(ECO_MIDPOINT) eq "1"} {
     set limit 320.0
     set_max_transition [expr {0.9 * $limit}] [current_design]
@@ -129,7 +133,9 @@ if {[info exists ::env(ECO_MIDPOINT)] && $::env(ECO_MIDPOINT) eq "1"} {
     }
 
     set midpoint_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_R]
+    set dbu [$block getDbUnitsPerMicron]
     set index 0
+    set buffers 0
     dict for {net_name loads} $missing {
         set net [$block findNet $net_name]
         set driver_x ""
@@ -153,22 +159,34 @@ if {[info exists ::env(ECO_MIDPOINT)] && $::env(ECO_MIDPOINT) eq "1"} {
             incr sum_x $x
             incr sum_y $y
         }
-        set x [expr {($driver_x + $sum_x / [llength $loads]) / 2}]
-        set y [expr {($driver_y + $sum_y / [llength $loads]) / 2}]
-        set name eco_midpoint_$index
-        set buffer [odb::dbInst_create $block $midpoint_master $name]
-        set buffered [odb::dbNet_create $block ${name}_net]
-        foreach load $loads {
-            $load disconnect
-            $load connect $buffered
+        set load_x [expr {$sum_x / [llength $loads]}]
+        set load_y [expr {$sum_y / [llength $loads]}]
+        set length [expr {double(abs($load_x - $driver_x) + abs($load_y - $driver_y)) / $dbu}]
+        set count [expr {max(1, int(ceil($length / $midpoint_spacing)) - 1)}]
+        # From the loads back to the driver, each buffer drives the next
+        set driven $loads
+        for {set step $count} {$step >= 1} {incr step -1} {
+            set fraction [expr {double($step) / ($count + 1)}]
+            set x [expr {round($driver_x + ($load_x - $driver_x) * $fraction)}]
+            set y [expr {round($driver_y + ($load_y - $driver_y) * $fraction)}]
+            set name eco_midpoint_${index}_$step
+            set buffer [odb::dbInst_create $block $midpoint_master $name]
+            set buffered [odb::dbNet_create $block ${name}_net]
+            foreach load $driven {
+                $load disconnect
+                $load connect $buffered
+            }
+            [$buffer findITerm Y] connect $buffered
+            $buffer setLocation $x $y
+            $buffer setPlacementStatus PLACED
+            set driven [list [$buffer findITerm A]]
+            incr buffers
         }
-        [$buffer findITerm A] connect $net
-        [$buffer findITerm Y] connect $buffered
-        $buffer setLocation $x $y
-        $buffer setPlacementStatus PLACED
+        [lindex $driven 0] connect $net
+        utl::info FLW 93 [format "%s: %.0f um from its driver to its loads, %d buffers" $net_name $length $count]
         incr index
     }
-    utl::info FLW 88 "$index nets given a midpoint buffer"
+    utl::info FLW 88 "$index nets given $buffers repeaters"
 } else {
     set weak_buffers [get_lib_cells {*/BUFx2_ASAP7_75t_* */BUFx3_ASAP7_75t_*}]
     set_dont_use $weak_buffers

@@ -46,6 +46,18 @@ proc repeated_wire {name master from_x to_x y loads limit} {
     return $loads
 }
 
+# Drives the loads from (x, from_y) to (x, to_y) through evenly spaced
+# repeaters and returns the input of the first.
+proc repeated_column {name master x from_y to_y loads limit} {
+    set length [expr {abs($to_y - $from_y)}]
+    set count [expr {int(ceil($length / $limit)) - 1}]
+    for {set index $count} {$index >= 1} {incr index -1} {
+        set y [expr {$from_y + ($to_y - $from_y) * $index / ($count + 1.0)}]
+        set loads [list [clock_buffer ${name}_repeater_$index $master $x $y $loads]]
+    }
+    return $loads
+}
+
 # ----------------------------------------------------------------------------
 # Partition tree
 # ----------------------------------------------------------------------------
@@ -107,8 +119,9 @@ utl::info FLW 52 [format "Partition clock tree from (%.1f, %.1f) to 8 pins at y 
 # The tree builder gave each segment's root a branch of the port's tree,
 # which is left without loads once the roots are taken off it. Each root is
 # driven instead from the partition tree beside its segment, through a
-# chain of delay buffers in the north channel: the channel segments from
-# their own partition's pin, the top logic from the last partition's.
+# chain of delay buffers beside the root: the channel segments from their
+# own partition's pin, the top logic from the last partition's. A south
+# channel's chain is fed down the row gap by repeaters.
 proc partition_leaf {name} {
     set net [[[[ord::get_db_block] findInst $name] findITerm clk_core] getNet]
     return $net
@@ -144,13 +157,21 @@ dict for {segment name} $::segment_roots {
     set root [$block findInst $name]
     set input [$root findITerm A]
     $input disconnect
-    set partition [lindex $gap_x [expr {min($segment, 7)}] 1]
-    set x [expr {([lindex $gap_x [expr {min($segment, 7)}] 0] + $gap / 2.0) / $dbu}]
+    set index [string trimright $segment s]
+    set partition [lindex $gap_x [expr {min($index, 7)}] 1]
+    set x [expr {([lindex $gap_x [expr {min($index, 7)}] 0] + $gap / 2.0) / $dbu}]
     if {$segment == 8} {
         set x [expr {$x + $gap / double($dbu)}]
     }
-    set first [clock_buffer ${name}_delay_0 $delay_master $x $channel_y [list $input]]
-    if {$segment == 8} {
+    set root_y [expr {double([lindex [$root getLocation] 1]) / $dbu}]
+    if {[string match *s $segment]} {
+        set first [clock_buffer ${name}_delay_0 $delay_master $x $root_y [list $input]]
+        foreach load [repeated_column ${name}_feed $tree_master $x $channel_y $root_y \
+                          [list $first] $segment_limit] {
+            $load connect [partition_leaf $partition]
+        }
+    } elseif {$segment == 8} {
+        set first [clock_buffer ${name}_delay_0 $delay_master $x $channel_y [list $input]]
         # The top logic's tree holds the clock gates and 400 registers, and
         # arrived 65 ps late from the last partition's pin with a single
         # delay buffer (run R07A), so its chain starts four buffers up the
@@ -171,6 +192,7 @@ dict for {segment name} $::segment_roots {
             $load connect $source
         }
     } else {
+        set first [clock_buffer ${name}_delay_0 $delay_master $x $root_y [list $input]]
         $first connect [partition_leaf $partition]
     }
     dict set chains $segment [list [$first getInst]]

@@ -63,6 +63,14 @@ foreach iterm [$port_net getITerms] {
             break
         }
     }
+    # A channel segment's registers stand in its north and south channels,
+    # about 115 um apart. With one root between them the tree builder put
+    # the south registers' leaf buffer at mid height and its net ran 72 um
+    # down the column (run R09C: 78.5 ps at the typical corner against the
+    # 60 ps clock slew limit), so each channel gets a root of its own.
+    if {$segment < 8 && $y < $middle_y} {
+        set segment ${segment}s
+    }
     dict lappend members $segment $iterm
 }
 
@@ -83,26 +91,22 @@ proc segment_registers {iterms} {
     return $names
 }
 
-# Channel roots stand in the row gap east of their partition at mid height,
-# between the north and south channel registers; the top logic's root at
-# the middle of its registers.
+# Each root stands at the middle of its registers: a channel's in that
+# channel, the top logic's among the top logic. Keys are the segment's
+# number for the north channel and the top logic, with an s appended for a
+# south channel.
 set ::segment_roots {}
 set ::segment_of {}
 dict for {segment iterms} $members {
-    if {$segment < 8} {
-        set x [expr {[[[lindex $partitions $segment 1] getBBox] xMax] + $gap / 2}]
-        set y $middle_y
-    } else {
-        set x 0
-        set y 0
-        foreach iterm $iterms {
-            lassign [[$iterm getInst] getLocation] inst_x inst_y
-            set x [expr {$x + $inst_x}]
-            set y [expr {$y + $inst_y}]
-        }
-        set x [expr {$x / [llength $iterms]}]
-        set y [expr {$y / [llength $iterms]}]
+    set x 0
+    set y 0
+    foreach iterm $iterms {
+        lassign [[$iterm getInst] getLocation] inst_x inst_y
+        set x [expr {$x + $inst_x}]
+        set y [expr {$y + $inst_y}]
     }
+    set x [expr {$x / [llength $iterms]}]
+    set y [expr {$y / [llength $iterms]}]
 
     set name clock_segment_$segment
     set root [odb::dbInst_create $block $root_master $name]
@@ -121,6 +125,6 @@ dict for {segment iterms} $members {
         dict set ::segment_of $register $segment
     }
     dict set ::segment_roots $segment $name
-    utl::info FLW 62 [format "Segment %d: %d clock pins, root at (%.1f, %.1f)" $segment [llength $iterms] \
+    utl::info FLW 62 [format "Segment %s: %d clock pins, root at (%.1f, %.1f)" $segment [llength $iterms] \
         [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
 }
