@@ -254,9 +254,9 @@ the tree is built, each root is fed from the partition tree's leaf net at
 that partition through a chain of delay buffers beside the root, a south
 channel's through BUFx12f repeaters down the row gap, and the chains are
 sized so that the mean register arrival of each root equals the partition
-pin latency plus the partition's internal register latency. The port budgets count from the mean arrival at the port
-registers, so this balance lets the partition budgets be derived from those
-of the top. ``clk_cfg`` gets a root delay chain matched to the top's
+pin latency plus the partition's internal register latency. The port
+budgets count from the mean arrival at the port registers, so this
+balance lets the partition budgets be derived from those of the top. ``clk_cfg`` gets a root delay chain matched to the top's
 ``clk_core`` registers, because the two clocks are timed as synchronous, and
 ``clk_ref`` is matched the same way, because the three clocks are timed as
 one in test ("Friarbird-RSC specification", section 2.3). Both are matched
@@ -359,17 +359,25 @@ grid.
 The straps of the top grid are listed below. Pitches are those of a VSS and
 VDD pair, and every pair starts with VSS on its west or south side.
 
-===== ========== ============ ================== ====================================
+===== ========== ============ ================== =====================================================
 Layer Width (um) Spacing (um) Pitch (um)         Position
-===== ========== ============ ================== ====================================
+===== ========== ============ ================== =====================================================
 M1    0.018      --           0.54               Row rails
 M2    0.018      --           0.54               Row rails
-M5    0.12       0.072        10.8               Channels and east region
+M5    0.12       0.072        partition / 12     Channels and east region, one pair centred in each gap
 M6    0.288      0.096        5.4                Channels and east region
 M7    0.544      0.128        partition / 8      One pair centred on each midline
 M8    1.6        1.0          5.4                One pair centred on each pin pair
 M9    2.0        1.0          partition / 18     VSS and VDD either side of each midline
-===== ========== ============ ================== ====================================
+===== ========== ============ ================== =====================================================
+
+The rows in the gap between two partitions are about 3 um wide and reach
+M5 only where a pair crosses the gap. With M5 pairs every 10.8 um, three
+gaps had none, and the rows of the gap east of ``u_part7`` were fed from
+the east region's first pair, 8.4 um away; with four BUFx24 leaf buffers
+and a delay chain at their west end they dropped 15.1 mV on VSS against
+the top's 10.5 mV (run R10). The M5 pitch is now a twelfth of the
+partition pitch (9.396 um), with one pair centred in every gap.
 
 The sizes follow the path of the partition current, at 0.4 ohm a square on
 M6 to M9 and 6.3 to 8.2 ohm a cut.

@@ -64,11 +64,21 @@ set pin_mid [expr {([lindex $pin_y 0] + [lindex $pin_y 1]) / 2.0}]
 # at each partition's halo. M5 straps are kept sparse because the port nets
 # cross the channels on M5. Every strap pair starts with VSS, and pdngen
 # puts the centre line of the first strap at the offset.
+#
+# The rows in the gap between two partitions are about 3 um wide and reach
+# M5 only where a pair crosses the gap. With pairs every 10.8 um, the gap
+# east of u_part7 had none: its rows were fed from the east region 8.4 um
+# away, and the clock buffers at their west end dropped 15.1 mV on VSS
+# against the top's 10.5 mV (run R10). The pairs now stand every twelfth
+# of the partition pitch (9.396 um), with one centred in every gap.
 define_pdn_grid -name core -voltage_domains CORE -pins M9 -starts_with GROUND
 
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 1.5
+set m5_pitch [expr {round($part_pitch * 1000.0 / 12.0) / 1000.0}]
+set gap_mid [expr {([[$west getBBox] xMax] / $dbu + [lindex $partitions 1 0] / $dbu) / 2.0}]
+set m5_offset [expr {round(1000.0 * fmod($gap_mid - (0.12 + 0.072) / 2.0 - $core_x, $m5_pitch)) / 1000.0}]
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $m5_pitch -offset $m5_offset
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 1.5
 
 # Eight M7 pairs per partition pitch, with one pair centred on each

@@ -192,7 +192,12 @@ dict for {segment name} $::segment_roots {
             $load connect $source
         }
     } else {
-        set first [clock_buffer ${name}_delay_0 $delay_master $x $root_y [list $input]]
+        # Beside its root in the north channel, whose rows reach M5 every
+        # 9.4 um, rather than at the top of the row gap (run R10: the gap
+        # east of u_part7 held this chain and four BUFx24 leaf buffers
+        # 8.4 um from its nearest M5 strap, and dropped 15.1 mV)
+        set root_x [expr {double([lindex [$root getLocation] 0]) / $dbu}]
+        set first [clock_buffer ${name}_delay_0 $delay_master $root_x $root_y [list $input]]
         $first connect [partition_leaf $partition]
     }
     dict set chains $segment [list [$first getInst]]
