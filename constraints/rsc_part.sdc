@@ -66,11 +66,19 @@ set_load 4 [get_ports {evt_* scan_out*}]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk_core]
 
-# The top's port buffer and at most 10 um of wire lie between each bank_ or
-# llc_ pin and its top port, under 40 ps at the slow corner, so the
-# partition budget is the top budget plus 40.
-set bank_budget [expr {445 + 40}]
-set llc_budget [expr {555 + 40}]
+# The partition budget is the top budget plus the top's port buffer and
+# channel wire (34.9 ps at the slow corner, run R09C) plus the clock's share:
+# the top's ports count from the strip's mean register arrival, and the 5%
+# on-chip variation of the top's tree to the partition pin and the
+# partition's offset from that mean fall on the partition's paths. Flat
+# timing of run R09C put the partition's worst llc_ path 32.3 ps below its
+# own slack (+8.1 alone, -24.2 flat), so each side gets 40 for the wire and
+# 40 for the clock. For hold the same terms put a path 26.6 ps below its
+# own slack at the fast corner (+18.2 alone, -8.4 flat), so an input may
+# change 30 ps before the partition's mean clock edge.
+set bank_budget [expr {445 + 80}]
+set llc_budget [expr {555 + 80}]
+set port_hold -30
 
 # ctl_, evt_, scan and the reset meet a register right behind the pin, so
 # the partition keeps 40% and the outside gets 60% for the wire to the
@@ -79,7 +87,7 @@ set internal_budget [expr {0.6 * $clk_period}]
 
 # Bank ports
 set_input_delay {*}$outside -max $bank_budget [get_ports bank_rd_*]
-set_input_delay {*}$outside -min 0 [get_ports bank_rd_*]
+set_input_delay {*}$outside -min $port_hold [get_ports bank_rd_*]
 set_output_delay {*}$outside -max $bank_budget [get_ports bank_cmd_*]
 set_output_delay {*}$outside -min 0 [get_ports bank_cmd_*]
 
@@ -88,7 +96,7 @@ set llc_inputs [get_ports {llc_req_valid llc_req_write llc_req_bank* llc_req_row
                            llc_req_tag* llc_req_wdata* llc_rpt_*}]
 set llc_outputs [get_ports {llc_req_ready llc_rsp_*}]
 set_input_delay {*}$outside -max $llc_budget $llc_inputs
-set_input_delay {*}$outside -min 0 $llc_inputs
+set_input_delay {*}$outside -min $port_hold $llc_inputs
 set_output_delay {*}$outside -max $llc_budget $llc_outputs
 set_output_delay {*}$outside -min 0 $llc_outputs
 

@@ -370,13 +370,16 @@ The findings are listed below.
        about 19 ps (38 ps at the floorplan's rate for the trunk). The
        floorplan charged this variation to the removed trunk only.
      - medium
-     - The partition budgets stay at 485 and 595 ps while the partition
-       closes at them. They are derived again from the routed top's port
-       paths, with the variation of the tree to the partition pin counted
-       ("Friarbird-RSC floorplan, clock and power", section 7), and the
-       partition is closed again if they tighten.
-     - open: ``signoff`` port budgets of ``rsc_top`` with partitions closed
-       at their budgets, and the flat timing script
+     - Taken. Flat timing of the routed top (run R09C) put the partition's
+       worst ``llc_`` path 32.3 ps below its own slack, and a hold path
+       26.6 ps below, from the variation of the top's tree and the
+       partitions' offsets from the strip's mean arrival. The partition
+       budgets now add 40 ps for the clock to the 40 ps for the wire
+       (525 and 635 ps), and the inputs may change 30 ps before the
+       partition's clock ("Friarbird-RSC floorplan, clock and power",
+       section 7). The partition was closed again at them (run R10P).
+     - ``signoff`` port budgets of ``rsc_part``, and the flat timing script
+       on run R11
    * - C6
      - ``clk_core`` now enters about 480 um from the ``clk_cfg`` and
        ``clk_ref`` pins. The block times ``clk_cfg`` with ``clk_core`` as

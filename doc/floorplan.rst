@@ -254,16 +254,16 @@ the tree is built, each root is fed from the partition tree's leaf net at
 that partition through a chain of delay buffers beside the root, a south
 channel's through BUFx12f repeaters down the row gap, and the chains are
 sized so that the mean register arrival of each root equals the partition
-pin latency plus the partition's internal register latency. The port
-budgets count from the mean arrival at the port registers, so this
-balance lets the partition budgets be derived from those of the top. ``clk_cfg`` gets a root delay chain matched to the top's
-``clk_core`` registers, because the two clocks are timed as synchronous, and
-``clk_ref`` is matched the same way, because the three clocks are timed as
-one in test ("Friarbird-RSC specification", section 2.3). Both are matched
-to the east region's registers where those stand later than the
-partitions' with a one-buffer chain. The flat timing script reports the
-skew between them. The SRAM clock pins join the register tree of their
-partition.
+pin latency plus the partition's internal register latency. The port budgets
+count from the mean arrival at the port registers, so this balance lets the
+partition budgets be derived from those of the top. ``clk_cfg`` gets a root
+delay chain matched to the top's ``clk_core`` registers, because the two
+clocks are timed as synchronous, and ``clk_ref`` is matched the same way,
+because the three clocks are timed as one in test ("Friarbird-RSC
+specification", section 2.3). Both are matched to the east region's
+registers where those stand later than the partitions' with a one-buffer
+chain. The flat timing script reports the skew between them. The SRAM clock
+pins join the register tree of their partition.
 
 Every clock wire longer than 50 um is repeated with BUFx12f, the east
 region's feed included: its chain starts at a node of the partition tree
@@ -292,25 +292,41 @@ timing.
 7. Port budgets
 ===============
 
-The partition budgets are the top budgets plus the delay of the top's port
-buffer and its channel wire, about 40 ps (estimate, to be confirmed from the
-placed top). The ``ctl_`` and ``evt_`` paths are registered at both ends and
-have no latency requirement. Each side gets half of the core period, and a
-channel register stage is added where the placed distance needs it.
+The partition budgets are the top budgets plus two allowances, each 40 ps,
+taken from flat timing of the routed top (run R09C) against the
+partition's own timing of the same paths:
+
+- The top's port buffer and channel wire to the partition pin: 34.9 ps at
+  SS on the longest ``llc_`` input.
+- The clock: the top's ports count from the strip's mean register arrival,
+  so the 5% on-chip variation of the top's tree to the partition pin and
+  the partition's offset from that mean (up to 12 ps at SS) fall on the
+  partition's port paths, and the partition's own timing does not see
+  them. The partition's worst ``llc_`` path had +8.1 ps alone and -24.2 ps
+  in flat timing, 32.3 ps apart with a 40 ps wire allowance in both.
+
+Until run R10 the budgets held the wire allowance only, as an estimate.
+For hold, the same terms put a path 26.6 ps below its own slack at FF
+(+18.2 ps alone, -8.4 ps flat, into ``u_part1``), so ``bank_`` and ``llc_``
+inputs may change 30 ps before the partition's mean clock edge. The
+``ctl_`` and ``evt_`` paths are registered at both ends and have no latency
+requirement. Each side gets half of the core period, and a channel
+register stage is added where the placed distance needs it.
 
 =================== =========== =========== ================================
 Port group          Top         Partition   Basis
 =================== =========== =========== ================================
-``bank_``           445 ps      485 ps      Top plus 40 ps (estimate)
-``llc_``            555 ps      595 ps      Top plus 40 ps (estimate)
+``bank_``           445 ps      525 ps      Top plus 40 wire plus 40 clock
+``llc_``            555 ps      635 ps      Top plus 40 wire plus 40 clock
+Input hold          0 ps        -30 ps      ``bank_``, ``llc_``: the clock
 ``cfg_``            1.2 ns      n/a         Top only, on ``clk_cfg``
 ``ctl_``, ``evt_``  n/a         555 ps      Half period, registered both ends
 ``rst_core_n``      n/a         555 ps      Synchronous, as ``ctl_``
 Scan ports          5 ns        5 ns        Half of the 10 ns shift period
 =================== =========== =========== ================================
 
-With a 485 ps budget and 33 ps of setup uncertainty, a partition ``bank_``
-path has 593 ps inside the partition, and the port registers stand in the
+With a 525 ps budget and 33 ps of setup uncertainty, a partition ``bank_``
+path has 553 ps inside the partition, and the port registers stand in the
 north and south bands next to their pins.
 
 8. Layers and power

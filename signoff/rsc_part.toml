@@ -51,18 +51,19 @@ what   = "unread_input"
 names  = ["test_mode"]
 reason = "the partition's clock gates and scan flops take scan_en and nothing inside reads test_mode, which is kept so that the partition has the same scan pins as the top"
 
-# Port budgets, from the top's plus 40 ps of top port buffer and channel wire
+# Port budgets: the top's plus 40 ps of top port buffer and channel wire and
+# 40 ps of the top's clock tree; inputs may change 30 ps before the clock
 [[timing.port]]
 name      = "bank_*"
-input_ns  = [0.0, 0.485]
-output_ns = [0.0, 0.485]
+input_ns  = [-0.030, 0.525]
+output_ns = [0.0, 0.525]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 2.0
 
 [[timing.port]]
 name      = "llc_*"
-input_ns  = [0.0, 0.595]
-output_ns = [0.0, 0.595]
+input_ns  = [-0.030, 0.635]
+output_ns = [0.0, 0.635]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 4.0
 
