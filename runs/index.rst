@@ -43,6 +43,8 @@ R09X  rsc_top  --      detailed route  --         --          -12.4     0       
 R09B  rsc_part 8d76798 sign-off (ECO)  +8.1       0           +5.1      0        0     4,782.8      r09_closure
 R09C  rsc_top  bc1ec3c sign-off (ECO)  +18.2      0           +3.0      0        0     2,716.8      r09_closure
 R09D  rsc_top  720de05 sign-off, part  pass       0           pass      0        --    --           r09_closure
+R10   rsc_top  af762ec sign-off, part  +13.6      0           -3.8      0        --    --           r10_closure
+R10P  rsc_part f9b929d sign-off (ECO)  +1.4       0           +5.2      0        0     4,857.6      r10_closure
 ===== ======== ======= =============== ========== =========== ========= ======== ===== ============ ====================
 
 The grid of the top was sized on run R07A's placement (r07_top_power_grid).
@@ -51,3 +53,5 @@ hold figure is the shift mode's at the fast corner; func hold passes at every co
 Run R09X's hold figure is shift's at the fast corner in the flow's own
 extraction, before any ECO. Run R09D is a sign-off of the layout and
 timing checks only, whose DRC had not finished when it was recorded.
+Run R10 is a sign-off that was stopped before DRC and the mutants had
+ended; its other checks ran in full.

@@ -5,15 +5,15 @@ rsc_part,bench_demand_rate,0.9144
 rsc_part,bench_flood_refresh_delay_slots,11
 rsc_part,bench_workload_end_ns,59223.1
 rsc_part,bench_workload_start_ns,53660.3
-rsc_part,cell_area_um2,4782.84
+rsc_part,cell_area_um2,4857.56
 rsc_part,core_area_um2,11651.1
 rsc_part,die_area_um2,11885.4
 rsc_part,excepted_endpoints,0
 rsc_part,exceptions,4
-rsc_part,hold_slack_ns,0.005098
+rsc_part,hold_slack_ns,0.005203
 rsc_part,period_ns,1.111
-rsc_part,power_mw,29.5224
-rsc_part,setup_slack_ns,0.008144
+rsc_part,power_mw,29.5846
+rsc_part,setup_slack_ns,0.001433
 rsc_part,synth_cells,28877
 rsc_part,timed_endpoints,25262
-rsc_part,wire_length_um,290157
+rsc_part,wire_length_um,290938
