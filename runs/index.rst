@@ -45,6 +45,7 @@ R09C  rsc_top  bc1ec3c sign-off (ECO)  +18.2      0           +3.0      0       
 R09D  rsc_top  720de05 sign-off, part  pass       0           pass      0        --    --           r09_closure
 R10   rsc_top  af762ec sign-off, part  +13.6      0           -3.8      0        --    --           r10_closure
 R10P  rsc_part f9b929d sign-off (ECO)  +1.4       0           +5.2      0        0     4,857.6      r10_closure
+R11   rsc_top  f9b929d sign-off (ECO)  +37.1      0           -11.9     0        0     2,601.3      r10_closure
 ===== ======== ======= =============== ========== =========== ========= ======== ===== ============ ====================
 
 The grid of the top was sized on run R07A's placement (r07_top_power_grid).

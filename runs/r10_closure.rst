@@ -109,3 +109,68 @@ top's took 677 (480 and 197), against 3,149 (962 and 2,187) in R10 on R09B's
 views. Over the block that is 20,029 hold buffers against
 16,485.
 
+5. Top on the new partition (R11)
+=================================
+
+R11 rebuilt the top from synthesis on R10P's views, with the gap straps
+and the north chains beside their roots (commits af762ec to f9b929d). The
+clock balance put every channel root within 12 ps of its target of
+573.9 ps at SS (partition pins 333.1 ps plus 240.8 ps inside); the east
+region stood 24.7 ps after it with a one-buffer chain, and ``clk_cfg`` and
+``clk_ref`` were matched to the east region. Repair after the tree and after
+global routing found no setup miss, and its hold repair ended with no
+miss; R10's ended at -8.3 ps into ``u_part1/llc_rpt_valid``. The ECO repeated 23 nets with 26
+buffers and put in 12 hold buffers.
+
+======================================= ======================================
+Item                                    R11
+======================================= ======================================
+Verdict                                 SIGNOFF FAIL: hold; clocks, electrical
+                                        and record only on their pending rows
+Setup, func, SS / TT / FF               +37.1 / +179.6 / +256.5 ps
+Hold, func, SS / TT / FF                +8.2 / -0.8 / -11.9 ps
+Setup and hold, shift, worst            +1,056 ps, -11.9 ps
+DRC, routing, LVS                       pass, 0, pass
+Static drop, VDD / VSS                  0.53% (3.74 mV) / 0.69% (4.79 mV)
+Power, workload                         243.2 mW
+Clock skew, clock slew                  63.2 ps, 33.5 ps
+Port-register skew                      20.4 ps
+Cell area, wire                         2,601.3 um2, 363,638 um
+Mutants caught, all / control           29 of 30, 18 of 20
+======================================= ======================================
+
+The drop map is ``rsc_top_ir_drop_r11.png``: the worst points are clock
+buffers of the north channels (4.79 mV at
+``clkbuf_3_1_0_clock_segment_0_net``), against 15.1 mV in R10 and
+10.1 mV in R09C.
+
+Hold at FF misses on five endpoints, worst from
+``g_chan[7].u_chan_stage/fast_delta[4]`` in the south channel of segment 7
+to ``u_fast_count/delta[53]`` in the east region: a path of one inverter,
+53 ps, between a register clocked at 362 ps and one clocked at 432 ps.
+The ECO's hold repair, timed on the extraction of the database before the
+ECO, left every endpoint at +5.3 ps or better; the extraction after the ECO's
+routing reads this path 17.2 ps worse. The ECO stage repairs once, on the extraction from before its
+own changes; a second round on the ECO database's own extraction is the
+next step. A first try of it stopped in the repeater step (ODB-0440),
+because the flow's constraints leave ``test_mode`` free, the extraction
+puts its nets into the partitions above 288 ps, and the step found no
+database net by the name that the timer gives for them; sign-off holds
+``test_mode`` constant in both modes and has no slew limit on those nets.
+
+Flat timing of R11 across the hierarchy passes setup in both modes at
+both corners (func SS +7.9 ps, against -24.2 ps in R09C) and fails hold
+at the fast corner by 13.1 ps (total -23.7 ps) on the same path, and by
+4.7 and 2.9 ps from ``scan_in[77]`` and ``scan_in[81]`` into ``u_part6``.
+The scan inputs keep the partition's hold budget of 0, which lacks the
+clock's share that the ``bank_`` and ``llc_`` inputs now carry.
+
+6. Open
+=======
+
+* A second hold round in the top ECO stage, timed on the ECO database's
+  own extraction, for R11's five hold endpoints (``rsc_top:slack``).
+* The partition's ``scan_`` inputs carry a hold budget of 0, and flat
+  timing misses by up to 4.7 ps on two of them (``flat_timing``).
+* The top's record waits for a passing run (``rsc_top:record``).
+* Three mutants of the top's draw survived (``tb/pending``).

@@ -10,67 +10,71 @@ sub-banks each) and a top level (`rsc_top`) with the AXI4-Lite register file,
 the refresh time base, the uncorrectable-error log and the fast-row counts.
 It is implemented in ASAP7 with OpenROAD-flow-scripts at 900 MHz.
 
-![rsc_top after routing, run R09](runs/rsc_top_routed_r09.png)
+![rsc_top after routing, run R11](runs/rsc_top_routed_r11.png)
 
-The RTL is frozen (specification, section 14). Both levels were rebuilt
-in run R09 (runs/r09_closure.rst, commits 47ebe28 to the commit that
-records it). **rsc_part is signed off**: SIGNOFF PASS with its figures
-recorded in runs/signoff.csv (run R09B). **rsc_top is not signed off**: it
-passes setup and hold in both modes at every corner, its IR share, DRC,
-LVS, the macro and level checks and its die-area goal, and is open on the
-clock slew of 42 channel-stage clock pins (78.5 ps at the typical corner
-against 60 ps), on one slew pin left by its ECO (528 ps against 320 ps,
-run R09D), and on its record, which waits for a passing run. The committed
-views of the top are R09D's. The project's flat timing across
-the hierarchy fails by 24.2 ps (setup, slow) and 8.4 ps (hold, fast); the
-clock-tree, SLVT, outline and scan-shift checks pass. Every open item
-stands in `signoff/pending` with its figure and cause.
+The RTL is frozen (specification, section 14). In run R10
+(runs/r10_closure.rst) the partition was rebuilt with port budgets that
+carry the top's clock and the top was rebuilt on it (run R11). **rsc_part is
+signed off**: SIGNOFF PASS with its figures recorded in runs/signoff.csv
+(run R10P, commit f9b929d). **rsc_top is not signed off**: run R11 fails
+only on hold at FF, by 11.9 ps on five endpoints (0.8 ps on one at TT), the
+worst on a one-inverter path from a south channel stage into the east
+region, which the ECO's single hold round timed on the extraction from
+before its own routing. It passes setup in both modes at every corner, DRC,
+LVS, IR (VDD 0.53%, VSS 0.69% against its 1.5% share), clock slew and skew,
+electrical, macros, levels and its die-area goal; its record waits for a
+passing run. The committed views of both levels are R10P's and R11's. The
+project's flat timing across the hierarchy passes setup in both modes and
+fails hold at the fast corner by 13.1 ps (the same top path, and two scan
+inputs of `u_part6`); the clock-tree, SLVT, outline and scan-shift checks
+pass. Every open item stands in `signoff/pending` with its figure and cause,
+and the mutants that survived sign-off's draw stand in `tb/pending`.
 
 ## Targets and results
 
 The table lists the specification's targets against the measured results,
-with the run that made each figure. Runs R09B and R09C are the sign-off
-runs of the partition and the top (runs/r09_closure.rst); their figures
-are those of commit 26df2dd (partition) and of the commit that records
-run R09 (top).
+with the run that made each figure. Runs R10P and R11 are the sign-off
+runs of the partition and the top (runs/r10_closure.rst); their figures
+are those of commit f9b929d (partition) and of the commit that records
+run R11 (top).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Demand rate, lowest partition | >= 0.85 per cycle | 0.914 | R09B and R09C, bench |
+| Demand rate, lowest partition | >= 0.85 per cycle | 0.914 | R10P and R11, bench |
 | Demand latency | <= 4 cycles | 3 | same |
 | Class-update latency | <= 5 cycles | 5 | same |
 | Refresh delay under a report flood | within the class interval | 11 slots | same |
-| rsc_part setup slack, func, SS / TT / FF | >= 0 | +8.1 / +143.7 / +211.7 ps | R09B |
-| rsc_part hold slack, func, SS / TT / FF | >= 0 | +19.9 / +14.8 / +5.1 ps | R09B |
-| rsc_part setup and hold, shift | >= 0 | +3,584 ps, +5.1 ps | R09B |
-| rsc_part DRC, routing, LVS | clean | pass, 0, pass | R09B |
-| rsc_part static IR drop, VDD / VSS | <= 1.0% | 0.244% / 0.240% | R09B |
-| rsc_part power, workload | -- | 29.5 mW | R09B |
-| rsc_part clock skew, clock slew (TT) | slew <= 60 ps | 58.3 ps, 45.4 ps | R09B |
-| rsc_part cell area, utilization | 53% at the floorplan | 4,783 um2, 56.8% after routing | R09B |
-| rsc_part SLVT share | <= 25% | 0.4% | R09B, `scripts/slvt_share.py` |
-| rsc_part outline, die area | 107.892 x 110.160 um, 11,886 um2 | same, goal met | R09B |
-| rsc_top outline, die area | 932.256 x 130.140 um, 121,324 um2 | same, goal met | R09C |
-| Coverage, lines and branches | >= 90% | 100% and 100% at both levels | R09B, R09C |
-| Mutants caught | 26 of 30, 14 of 20 | all at both levels | R09B, R09C |
-| rsc_top setup slack, func, SS / TT / FF | >= 0 | +18.2 / +170.0 / +256.0 ps | R09C |
-| rsc_top hold slack, func, SS / TT / FF | >= 0 | +22.0 / +15.1 / +3.0 ps | R09C |
-| rsc_top setup and hold, shift | >= 0 | +1,057 ps, +3.0 ps | R09C |
-| rsc_top DRC, routing, LVS | clean | pass, 0, pass | R09C |
-| rsc_top static IR drop, VDD / VSS | <= 1.5% (top share) | 1.17% / 1.44% | R09C |
-| rsc_top power, workload, with the partitions | -- | 242.8 mW | R09C |
-| rsc_top clock slew (TT) | <= 60 ps | 78.5 ps (R09C), 79.7 ps (R09D), on 42 of 2,117 pins | R09C, R09D |
-| rsc_top port-register skew | <= 55.6 ps | 14.4 ps | R09C |
-| rsc_top slew pins | <= 320 ps | 8 pins over, worst 403 ps (R09C); 1 pin, 528 ps, after the midpoint ECO (R09D) | R09C, R09D |
-| rsc_top SLVT share | <= 25% | 0.1% | R09C, `scripts/slvt_share.py` |
-| Flat timing, func, slow / fast | >= 0 | setup -24.2 ps / hold -8.4 ps | R09C, `scripts/flat_timing.tcl` |
-| Flat timing, shift, slow / fast | >= 0 | pass / hold -8.4 ps | R09C, `scripts/flat_timing.tcl` |
-| Clock balance across levels, slow / fast | within 55.6 ps | partitions 23.7 / 20.7 ps apart, top -11.9 / -12.9 ps, clk_cfg -18.9 / -43.9 ps | R09C, `scripts/clock_tree.tcl` |
-| Scan shift, every chain | pass | rsc_part 12 chains, rsc_top 104 chains (47,687 flops), pass | R09B, R09C, `make scan-shift-part scan-shift-top` |
-| Sign-off, rsc_part | SIGNOFF PASS | SIGNOFF PASS | R09B |
-| Sign-off, rsc_top | SIGNOFF PASS | FAIL: open on clocks, electrical and record; slack, macros and levels failed only on their pending rows, which had nothing left to fail and are removed | R09C |
+| rsc_part setup slack, func, SS / TT / FF | >= 0 | +1.4 / +130.8 / +200.9 ps | R10P |
+| rsc_part hold slack, func, SS / TT / FF | >= 0 | +21.2 / +15.5 / +5.2 ps | R10P |
+| rsc_part setup and hold, shift | >= 0 | +3,648 ps, +5.2 ps | R10P |
+| rsc_part DRC, routing, LVS | clean | pass, 0, pass | R10P |
+| rsc_part static IR drop, VDD / VSS | <= 1.0% | 0.244% / 0.240% | R10P |
+| rsc_part power, workload | -- | 29.6 mW | R10P |
+| rsc_part clock skew, clock slew (TT) | slew <= 60 ps | 45.1 ps, 56.7 ps | R10P |
+| rsc_part cell area, utilization | 53% at the floorplan | 4,858 um2; 52.1% placed, 57.5% after routing | R10P, `scripts/check_outline.py` |
+| rsc_part SLVT share | <= 25% | 0.4% | R10P, `scripts/slvt_share.py` |
+| rsc_part outline, die area | 107.892 x 110.160 um, 11,886 um2 | same, goal met | R10P |
+| rsc_top outline, die area | 932.256 x 130.140 um, 121,324 um2 | same, goal met | R11 |
+| Coverage, lines and branches | >= 90% | 100% and 100% at both levels | R10P, R11 |
+| Mutants caught | 26 of 30, 14 of 20 | 30 of 30 and 19 of 20 (rsc_part), 29 of 30 and 18 of 20 (rsc_top) | R10P, R11 |
+| rsc_top setup slack, func, SS / TT / FF | >= 0 | +37.1 / +179.6 / +256.5 ps | R11 |
+| rsc_top hold slack, func, SS / TT / FF | >= 0 | +8.2 / -0.8 / -11.9 ps (5 endpoints at FF) | R11 |
+| rsc_top setup and hold, shift | >= 0 | +1,056 ps, -11.9 ps (the same path) | R11 |
+| rsc_top DRC, routing, LVS | clean | pass, 0, pass | R11 |
+| rsc_top static IR drop, VDD / VSS | <= 1.5% (top share) | 0.53% / 0.69% | R11 |
+| rsc_top power, workload, with the partitions | -- | 243.2 mW | R11 |
+| rsc_top clock skew, clock slew (TT) | slew <= 60 ps | 63.2 ps, 33.5 ps | R11 |
+| rsc_top port-register skew | <= 55.6 ps | 20.4 ps | R11 |
+| rsc_top slew pins | <= 320 ps | none over | R11 |
+| rsc_top SLVT share | <= 25% | 0.1% | R11, `scripts/slvt_share.py` |
+| Flat timing, func, slow / fast | >= 0 | setup +7.9 ps / hold -13.1 ps | R11, `scripts/flat_timing.tcl` |
+| Flat timing, shift, slow / fast | >= 0 | setup +1,056 ps, hold +4.7 ps / hold -13.1 ps | R11, `scripts/flat_timing.tcl` |
+| Clock balance across levels, slow / fast | within 55.6 ps | partitions 18.4 / 16.5 ps apart, top -3.7 / -10.1 ps, clk_cfg -23.1 / -44.7 ps | R11, `scripts/clock_tree.tcl` |
+| Scan shift, every chain | pass | rsc_part 12 chains, rsc_top 104 chains (47,687 flops), pass | R10P, R11, `make scan-shift-part scan-shift-top` |
+| Sign-off, rsc_part | SIGNOFF PASS | SIGNOFF PASS | R10P |
+| Sign-off, rsc_top | SIGNOFF PASS | FAIL: hold at FF -11.9 ps on 5 endpoints; clocks, electrical and record failed only on their pending rows, which had nothing left to fail | R11 |
 
-Open items stand in `signoff/pending`.
+Open items stand in `signoff/pending` and `tb/pending`.
 
 ## Tools
 
