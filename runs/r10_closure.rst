@@ -173,4 +173,21 @@ clock's share that the ``bank_`` and ``llc_`` inputs now carry.
 * The partition's ``scan_`` inputs carry a hold budget of 0, and flat
   timing misses by up to 4.7 ps on two of them (``flat_timing``).
 * The top's record waits for a passing run (``rsc_top:record``).
-* Three mutants of the top's draw survived (``tb/pending``).
+* Three mutants of the top's draw survived, with no bench case failing on
+  them and their effect not yet analysed; the mutant check passes at
+  29 of 30 and 18 of 20. Each needs a test, or the reason why no port can
+  observe it in the specification's verification section:
+
+  - ``rtl/common/clk_gate.sv:12``: the test enable of
+    ``u_part0.u_patrol.u_p0_gate`` stuck at 1 at pin SE of
+    ``u_part7.u_patrol.u_p1_gate.u_icg``;
+  - ``rtl/part/class_update.sv:536``: ``~(|dirty_hit)`` stuck at 1 in
+    ``~(|dirty_hit) & insert_pick[e]`` (``u_part5.u_class.dirty_data``);
+  - ``rtl/part/ref_walker.sv:208``: ``all_1x`` stuck at 0 in
+    ``all_1x | ~started`` (``u_part1.g_walker[2].u_walker.cm_pf_req``).
+
+  The partition's draw of R10P left one control mutant alive
+  (``rtl/part/bank_port.sv:67``, the write-data load enable stuck at 1),
+  for which the specification's verification section gives the reason.
+  These are listed here rather than as pending rows, because the mutant
+  check itself passes and sign-off reads a single list of open items.

@@ -27,8 +27,9 @@ passing run. The committed views of both levels are R10P's and R11's. The
 project's flat timing across the hierarchy passes setup in both modes and
 fails hold at the fast corner by 13.1 ps (the same top path, and two scan
 inputs of `u_part6`); the clock-tree, SLVT, outline and scan-shift checks
-pass. Every open item stands in `signoff/pending` with its figure and cause,
-and the mutants that survived sign-off's draw stand in `tb/pending`.
+pass. Every open item stands in `signoff/pending` with its figure and cause;
+the mutants that survived sign-off's draw are listed in
+runs/r10_closure.rst, section 6.
 
 ## Targets and results
 
@@ -74,7 +75,7 @@ run R11 (top).
 | Sign-off, rsc_part | SIGNOFF PASS | SIGNOFF PASS | R10P |
 | Sign-off, rsc_top | SIGNOFF PASS | FAIL: hold at FF -11.9 ps on 5 endpoints; clocks, electrical and record failed only on their pending rows, which had nothing left to fail | R11 |
 
-Open items stand in `signoff/pending` and `tb/pending`.
+Open items stand in `signoff/pending`.
 
 ## Tools
 
