@@ -12,8 +12,25 @@ read_db $::env(ECO_BASE)/6_final.odb
 
 set ::clock_tree_built 1
 read_sdc $::env(ECO_SDC_FILE)
-read_spef -corner slow $::env(ECO_PARASITICS)/SS.spef
-read_spef -corner fast $::env(ECO_PARASITICS)/FF.spef
+# Each corner of the session gets sign-off's extraction at that corner
+set spef_names {slow SS typ TT fast FF}
+foreach corner $::env(CORNERS) {
+    if {![dict exists $spef_names $corner]} {
+        utl::error FLW 94 "no extraction is known for corner $corner"
+    }
+    read_spef -corner $corner $::env(ECO_PARASITICS)/[dict get $spef_names $corner].spef
+}
+
+# ECO_ROUND is repair (the default) or hold. A hold round comes after a
+# repair round has been routed and extracted: it only adds hold buffers,
+# timed on that extraction, with ECO_HOLD_MARGIN (ps) of margin.
+set eco_round repair
+if {[info exists ::env(ECO_ROUND)] && $::env(ECO_ROUND) ne ""} {
+    set eco_round $::env(ECO_ROUND)
+}
+if {$eco_round ni {repair hold}} {
+    utl::error FLW 95 "ECO_ROUND is $eco_round, not repair or hold"
+}
 
 source $::env(LAYER_PARASITICS_FILE)
 
@@ -34,6 +51,8 @@ foreach inst [$block getInsts] {
 
 remove_fillers
 global_route -start_incremental
+
+if {$eco_round eq "repair"} {
 
 # ----------------------------------------------------------------------------
 # Port buffers
@@ -264,6 +283,30 @@ if {[info exists ::env(ECO_CLOCK_SPLIT)] && $::env(ECO_CLOCK_SPLIT) eq "1"} {
 }
 
 repair_timing -setup -hold -hold_margin 5 -verbose
+
+} else {
+
+# ----------------------------------------------------------------------------
+# Hold round
+# ----------------------------------------------------------------------------
+
+# The repair round judged hold on the extraction from before its own
+# changes, and its new nets had no parasitics: run R11's sign-off found
+# a path that it had at +5.3 ps at -11.9 ps at FF. This round reads the
+# routed repair round's own extraction. It is run with the fast corner
+# alone, because the port budgets count from the register nearest the
+# mean clock arrival of the corners loaded, and sign-off loads one corner
+# at a time. Hold inside a partition reads a few picoseconds worse in flat
+# timing than from its views (run R11: 4.7 ps on scan_in[77]), which the
+# margin covers.
+if {![info exists ::env(ECO_HOLD_MARGIN)] || ![string is double -strict $::env(ECO_HOLD_MARGIN)]} {
+    utl::error FLW 96 "a hold round needs ECO_HOLD_MARGIN in ps"
+}
+report_worst_slack -min -digits 1
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+report_worst_slack -min -digits 1
+
+}
 
 # ----------------------------------------------------------------------------
 # Legalize new and resized cells

@@ -47,7 +47,7 @@ TOP_ORFS    = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
               WORK_HOME=$(TOP_WORK) NUM_CORES=$(TOP_THREADS) \
               PART_ABSTRACT=$(PART_ABSTRACT)
 
-.PHONY: top-eco-stage top-abstract top-inputs top-synth top-place top-final top-eco top-check top-early
+.PHONY: top-eco-stage top-eco-repair top-eco-hold top-abstract top-inputs top-synth top-place top-final top-eco top-check top-early
 
 # ----------------------------------------------------------------------------
 # Set-up
@@ -125,32 +125,53 @@ top-place: top-inputs
 top-final: top-inputs
 	$(TOP_ORFS) NUM_CORES=8 finish
 
-# Repair on the routed database, as at the partition, in a work area of
-# its own from the sign-off run's parasitics of the base database.
-TOP_ECO = $(TOP_WORK)/results/asap7/rsc_top/eco
+# Repair on the routed database, as at the partition, in two rounds with
+# a work area each. The repair round (eco1) fixes port buffers, slew and
+# timing from the sign-off run's parasitics of the base database; the hold
+# round (eco) adds hold buffers, timed on the sign-off run's parasitics of
+# the routed repair round, at the fast corner alone and with a margin.
+TOP_ECO1 = $(TOP_WORK)/results/asap7/rsc_top/eco1
+TOP_ECO  = $(TOP_WORK)/results/asap7/rsc_top/eco
+TOP_HOLD_MARGIN ?= 10
 
 top-eco: top-final
 	$(MAKE) --no-print-directory top-eco-stage
 
-# The ECO stage alone, on the routed database that is there. A run that
-# stops on a pin without an access point lists that cell in reroute.txt
-# and is run again, at most three times.
-top-eco-stage:
+# $(call top_eco_round,variant,base results,parasitics,variables)
+# One round: a run that stops on a pin without an access point lists that
+# cell in reroute.txt and is run again, at most three times.
+define top_eco_round
+	mkdir -p $(TOP_WORK)/results/asap7/rsc_top/$(1)
+	cp $(TOP_RESULTS)/6_final.sdc $(TOP_WORK)/results/asap7/rsc_top/$(1)/6_1_fill.sdc
+	cp $(TOP_RESULTS)/6_final.sdc $(TOP_WORK)/results/asap7/rsc_top/$(1)/6_final.sdc
+	rm -f $(TOP_WORK)/results/asap7/rsc_top/$(1)/reroute.txt
+	for attempt in 1 2 3; do \
+	    $(TOP_ORFS) NUM_CORES=8 FLOW_VARIANT=$(1) $(4) run RUN_SCRIPT=$(TOP_ROOT)/flow/eco.tcl \
+	        RUN_LOG_NAME_STEM=6_0_eco_$$attempt ECO_BASE=$(2) ECO_SDC_FILE=$(TOP_ROOT)/constraints/rsc_top.sdc \
+	        ECO_PARASITICS=$(3) ECO_REROUTE=$(TOP_WORK)/results/asap7/rsc_top/$(1)/reroute.txt && \
+	    $(TOP_ORFS) NUM_CORES=8 FLOW_VARIANT=$(1) run RUN_SCRIPT=$(TOP_ROOT)/flow/eco_route.tcl \
+	        RUN_LOG_NAME_STEM=6_0_eco_route_$$attempt ECO_REROUTE=$(TOP_WORK)/results/asap7/rsc_top/$(1)/reroute.txt && break; \
+	    test -f $(TOP_WORK)/results/asap7/rsc_top/$(1)/reroute.txt && \
+	        test $$(wc -l < $(TOP_WORK)/results/asap7/rsc_top/$(1)/reroute.txt) -eq $$attempt -a $$attempt -lt 3 || exit 1; \
+	done
+endef
+
+# The ECO stage alone, on the routed database that is there
+top-eco-stage: top-eco-repair
+	$(MAKE) --no-print-directory top-eco-hold
+
+top-eco-repair:
 	signoff run $(TOP_ROOT)/signoff/rsc_top.toml --only parasitics -D stage=base -j $(TOP_THREADS) \
 	    --out $(TOP_ROOT)/build/signoff-base/rsc_top
-	mkdir -p $(TOP_ECO)
-	cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO)/6_1_fill.sdc
-	cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO)/6_final.sdc
-	rm -f $(TOP_ECO)/reroute.txt
-	for attempt in 1 2 3; do \
-	    $(TOP_ORFS) NUM_CORES=8 FLOW_VARIANT=eco run RUN_SCRIPT=$(TOP_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco_$$attempt \
-	        ECO_BASE=$(TOP_RESULTS) ECO_SDC_FILE=$(TOP_ROOT)/constraints/rsc_top.sdc \
-	        ECO_PARASITICS=$(TOP_ROOT)/build/signoff-base/rsc_top/parasitics ECO_REROUTE=$(TOP_ECO)/reroute.txt \
-	        ECO_MIDPOINT=1 && \
-	    $(TOP_ORFS) NUM_CORES=8 FLOW_VARIANT=eco run RUN_SCRIPT=$(TOP_ROOT)/flow/eco_route.tcl RUN_LOG_NAME_STEM=6_0_eco_route_$$attempt \
-	        ECO_REROUTE=$(TOP_ECO)/reroute.txt && break; \
-	    test -f $(TOP_ECO)/reroute.txt && test $$(wc -l < $(TOP_ECO)/reroute.txt) -eq $$attempt -a $$attempt -lt 3 || exit 1; \
-	done
+	$(call top_eco_round,eco1,$(TOP_RESULTS),$(TOP_ROOT)/build/signoff-base/rsc_top/parasitics,ECO_MIDPOINT=1)
+	$(TOP_ORFS) NUM_CORES=8 FLOW_VARIANT=eco1 do-6_report
+
+# The hold round alone, on the repair round that is there
+top-eco-hold:
+	signoff run $(TOP_ROOT)/signoff/rsc_top.toml --only parasitics -D stage=eco1 -j $(TOP_THREADS) \
+	    --out $(TOP_ROOT)/build/signoff-eco1/rsc_top
+	$(call top_eco_round,eco,$(TOP_ECO1),$(TOP_ROOT)/build/signoff-eco1/rsc_top/parasitics,\
+	    CORNERS=fast ECO_ROUND=hold ECO_HOLD_MARGIN=$(TOP_HOLD_MARGIN))
 	$(TOP_ORFS) NUM_CORES=8 FLOW_VARIANT=eco do-6_report do-gds
 
 # ----------------------------------------------------------------------------
