@@ -302,6 +302,20 @@ repair_timing -setup -hold -hold_margin 5 -verbose
 if {![info exists ::env(ECO_HOLD_MARGIN)] || ![string is double -strict $::env(ECO_HOLD_MARGIN)]} {
     utl::error FLW 96 "a hold round needs ECO_HOLD_MARGIN in ps"
 }
+
+# Paths into the partitions are timed here on their views, whose hold
+# checks flat timing reads several picoseconds worse (run R12: 8.7 ps on
+# scan_in[81] into u_part6, +3.5 ps here and -5.2 ps flat). With
+# ECO_PART_HOLD_EXTRA set, the partitions' clock pins get that much more
+# hold uncertainty in this session, so their inputs are repaired with it.
+if {[info exists ::env(ECO_PART_HOLD_EXTRA)] && $::env(ECO_PART_HOLD_EXTRA) ne ""} {
+    set part_clocks [get_pins -quiet u_part*/clk_core]
+    if {[llength $part_clocks] == 0} {
+        utl::error FLW 97 "no partition clock pin found"
+    }
+    set_clock_uncertainty -hold [expr {8 + $::env(ECO_PART_HOLD_EXTRA)}] $part_clocks
+    utl::info FLW 98 "[llength $part_clocks] partition clock pins with $::env(ECO_PART_HOLD_EXTRA) ps more hold uncertainty"
+}
 report_worst_slack -min -digits 1
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 report_worst_slack -min -digits 1

@@ -129,10 +129,13 @@ top-final: top-inputs
 # a work area each. The repair round (eco1) fixes port buffers, slew and
 # timing from the sign-off run's parasitics of the base database; the hold
 # round (eco) adds hold buffers, timed on the sign-off run's parasitics of
-# the routed repair round, at the fast corner alone and with a margin.
+# the routed repair round, at the fast corner alone and with a margin, and
+# with more margin into the partitions, whose views read hold better than
+# flat timing does.
 TOP_ECO1 = $(TOP_WORK)/results/asap7/rsc_top/eco1
 TOP_ECO  = $(TOP_WORK)/results/asap7/rsc_top/eco
 TOP_HOLD_MARGIN ?= 10
+TOP_PART_HOLD_EXTRA ?= 10
 
 top-eco: top-final
 	$(MAKE) --no-print-directory top-eco-stage
@@ -171,7 +174,7 @@ top-eco-hold:
 	signoff run $(TOP_ROOT)/signoff/rsc_top.toml --only parasitics -D stage=eco1 -j $(TOP_THREADS) \
 	    --out $(TOP_ROOT)/build/signoff-eco1/rsc_top
 	$(call top_eco_round,eco,$(TOP_ECO1),$(TOP_ROOT)/build/signoff-eco1/rsc_top/parasitics,\
-	    CORNERS=fast ECO_ROUND=hold ECO_HOLD_MARGIN=$(TOP_HOLD_MARGIN))
+	    CORNERS=fast ECO_ROUND=hold ECO_HOLD_MARGIN=$(TOP_HOLD_MARGIN) ECO_PART_HOLD_EXTRA=$(TOP_PART_HOLD_EXTRA))
 	$(TOP_ORFS) NUM_CORES=8 FLOW_VARIANT=eco do-6_report do-gds
 
 # ----------------------------------------------------------------------------

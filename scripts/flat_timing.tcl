@@ -252,6 +252,14 @@ if {$hold_wns < 0} {
     lappend failures "hold WNS [format %.1f $hold_wns] ps"
 }
 
+# Endpoints that miss, worst first
+foreach {delay label} {max setup min hold} {
+    foreach path [find_timing_paths -path_delay $delay -slack_max 0 -group_path_count 20 -endpoint_path_count 1] {
+        puts [format "  %s miss %+7.1f ps  %s to %s" $label [get_property $path slack] \
+                  [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+    }
+}
+
 sta::redirect_string_begin
 check_setup -verbose -unconstrained_endpoints -no_clock
 set unchecked [sta::redirect_string_end]
