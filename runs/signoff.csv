@@ -23,16 +23,16 @@ rsc_top,bench_demand_rate,0.9144
 rsc_top,bench_flood_refresh_delay_slots,11
 rsc_top,bench_workload_end_ns,59223.1
 rsc_top,bench_workload_start_ns,53660.3
-rsc_top,cell_area_um2,2604.06
+rsc_top,cell_area_um2,2605.15
 rsc_top,core_area_um2,120178
 rsc_top,die_area_um2,121324
 rsc_top,excepted_endpoints,190
 rsc_top,exceptions,8
-rsc_top,hold_slack_ns,0.00313
+rsc_top,hold_slack_ns,0.003232
 rsc_top,max_delays_ns,1.111
 rsc_top,period_ns,1.111
 rsc_top,power_mw,243.233
 rsc_top,setup_slack_ns,0.039403
 rsc_top,synth_cells,7947
 rsc_top,timed_endpoints,35086
-rsc_top,wire_length_um,363783
+rsc_top,wire_length_um,363781
