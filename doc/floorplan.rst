@@ -329,6 +329,14 @@ With a 525 ps budget and 33 ps of setup uncertainty, a partition ``bank_``
 path has 553 ps inside the partition, and the port registers stand in the
 north and south bands next to their pins.
 
+The scan inputs keep a hold budget of 0 in the partition. Their paths
+are closed at the top instead: the hold round of the top's ECO stage gives
+the partitions' clock pins 10 ps more hold uncertainty than the SDC's 8 ps.
+The partition views read input hold up to 10.4 ps better than flat timing
+at FF (run R13), because their checks are written with an ideal edge at the
+partition's clock pin. Without the extra margin, flat timing of run R12
+missed by 5.2 ps on nine scan chain heads inside the partitions.
+
 8. Layers and power
 ===================
 

@@ -16,11 +16,11 @@ sub-banks. It contains eight hardened partitions ``rsc_part`` in one row,
 ``u_part0`` at the west end, and the top logic at the east end. Its ports
 and registers are specified in "Friarbird-RSC interface".
 
-The block is not signed off. The partition views of this release are
-written from the ECO database of the partition's run R06, and the top
-views from the top run that follows it. A figure that the delivered views do not give yet stands in an open row
-that names the run that will give it. Figures that rest on the SRAM macros,
-which have a typical view only, are estimates.
+The partition views of this release are written from the ECO database of
+run R10P and the top views from the ECO database of run R13, after the
+hold round of the top's ECO stage. The sign-off state of each level is
+given in the README and in the release notes. Figures that rest on the
+SRAM macros, which have a typical view only, are estimates.
 
 2. Hand-off views
 =================
@@ -62,8 +62,8 @@ The sources of the delivered views are listed below.
 ========= ================================== ================================= ================
 Level     Database                           Parasitics                        Written by
 ========= ================================== ================================= ================
-rsc_part  ECO stage of R06                   Sign-off extraction of that stage open: views-part
-rsc_top   ECO stage of the top               Sign-off extraction of that stage open: views-top
+rsc_part  ECO stage of R10P                  Sign-off extraction of that stage ``views-part``
+rsc_top   ECO hold round of R13              Sign-off extraction of that stage ``views-top``
 ========= ================================== ================================= ================
 
 The sign-off configuration of each level lists the committed views under
@@ -103,8 +103,8 @@ corner.
 ========= =============== =============== =====================================
 Level     Width (um)      Height (um)     Source
 ========= =============== =============== =====================================
-rsc_part  open            open            ``rsc_part.lef``, views-part
-rsc_top   open            open            ``rsc_top.lef``, views-top
+rsc_part  107.892         110.160         ``rsc_part.lef``, R10P
+rsc_top   932.256         130.140         ``rsc_top.lef``, R13
 ========= =============== =============== =====================================
 
 3.2 Pin order view
@@ -119,16 +119,18 @@ lower-left corner. Supply pins are not listed.
 3.3 Pins per edge
 -----------------
 
-The signal pins of each edge are counted below by layer.
+The signal pins of each edge are counted below by layer, from the pin
+order views of R10P and R13 (``scripts/view_figures.py``). The west edges
+have no pins.
 
 ========= ====== ========= ========= ========= ========= =========
 Level     Edge   M3        M4        M5        M6        Total
 ========= ====== ========= ========= ========= ========= =========
-rsc_part  North  open      open      open      open      open
-rsc_part  South  open      open      open      open      open
-rsc_top   North  open      open      open      open      open
-rsc_top   South  open      open      open      open      open
-rsc_top   East   open      open      open      open      open
+rsc_part  North  441       --        441       --        882
+rsc_part  South  412       --        412       --        824
+rsc_top   North  3,120     --        3,129     --        6,249
+rsc_top   South  3,248     --        3,248     --        6,496
+rsc_top   East   --        67        --        67        134
 ========= ====== ========= ========= ========= ========= =========
 
 3.4 Arrangement
@@ -178,16 +180,19 @@ block's insertion delay. The mean arrival at the registers from an ideal
 edge at each pin is listed below per corner.
 
 ====================== ============ ============ ============ =========================
-Clock                  Slow (ps)    Typical (ps) Fast (ps)    Source
+Clock                  Slow (ps)    Typical (ps) Fast (ps)    Run
 ====================== ============ ============ ============ =========================
-clk_core               open         open         open         timing-model-check
-clk_cfg                open         open         open         timing-model-check
-clk_ref                open         open         open         timing-model-check
-clk_core in rsc_part   open         open         open         timing-model-check-part
+clk_core               594.5        462.6        388.3        R13
+clk_cfg                570.8        422.6        335.6        R13
+clk_ref                576.1        426.9        339.1        R13
+clk_core in rsc_part   240.8        186.3        155.6        R10P
 ====================== ============ ============ ============ =========================
 
-Both checks print the mean and the range of the arrivals for every clock
-and corner. The Liberty views give the insertion delay of each clock pin as
+The figures are printed by ``make timing-model-check`` and
+``make timing-model-check-part``, which also give the range of the
+arrivals. At the slow corner the top's ``clk_core`` registers, partitions
+included, arrive between 549.2 and 638.2 ps, and the partition's own registers between
+209.4 and 266.9 ps after its pin. The Liberty views give the insertion delay of each clock pin as
 its early and late clock tree paths.
 
 4.3 clk_cfg phase
@@ -241,18 +246,20 @@ shift period. The slice must do the same, because their Liberty arcs are
 timed against one core period.
 
 The worst Liberty arcs of each group at the slow and fast corners are
-listed below. A negative setup lets the data arrive that long after the
-clock edge at the pin.
+listed below, from the views of R13 (``scripts/view_figures.py``). They
+count from an ideal edge at the clock pin, so they include the insertion
+delay of section 4.2. A negative setup lets the data arrive that long
+after the clock edge at the pin. Clock to out is read at the group's load.
 
 ================ ======= ============ ============ ===================
 Group            View    Setup (ps)   Hold (ps)    Clock to out (ps)
 ================ ======= ============ ============ ===================
-``bank_``        slow    open         open         open: views-top
-``bank_``        fast    open         open         open: views-top
-``llc_``         slow    open         open         open: views-top
-``llc_``         fast    open         open         open: views-top
-``cfg_``         slow    open         open         open: views-top
-``cfg_``         fast    open         open         open: views-top
+``bank_``        slow    -188.9       419.2        970.0
+``bank_``        fast    -179.1       307.9        571.8
+``llc_``         slow    -178.0       422.2        810.1
+``llc_``         fast    -155.6       309.6        501.7
+``cfg_``         slow    -122.4       443.2        931.5
+``cfg_``         fast    -126.5       271.9        523.2
 ================ ======= ============ ============ ===================
 
 6. Accuracy of the timing views
@@ -265,17 +272,17 @@ sessions have ideal clock edges at the pins, the sign-off loads, no derates
 and inputs that switch with an ideal edge. An arc may lie 10 ps from flat
 timing. That is 2.2% of the 445 ps bank budget and a third of the 33 ps
 setup uncertainty. ``make timing-model-check-part`` does the same for the
-partition alone. The results are listed below.
+partition alone. The results for the views of R10P and R13 are listed below.
 
 ========= ======= ====== ============ ============ ============ ============ ========
 Level     Corner  Arcs   Setup (ps)   Hold (ps)    Late (ps)    Early (ps)   Result
 ========= ======= ====== ============ ============ ============ ============ ========
-rsc_part  slow    open   open         open         open         open         open
-rsc_part  typical open   open         open         open         open         open
-rsc_part  fast    open   open         open         open         open         open
-rsc_top   slow    open   open         open         open         open         open
-rsc_top   typical open   open         open         open         open         open
-rsc_top   fast    open   open         open         open         open         open
+rsc_part  slow    6,808  0.0          0.0          7.0          25.5         fail
+rsc_part  typical 6,808  0.0          0.0          7.7          17.4         fail
+rsc_part  fast    6,808  0.0          0.0          8.3          13.5         fail
+rsc_top   slow    51,475 27.9         19.2         32.2         205.1        fail
+rsc_top   typical 51,475 19.9         14.0         27.3         139.9        fail
+rsc_top   fast    51,475 15.0         10.4         23.6         103.6        fail
 ========= ======= ====== ============ ============ ============ ============ ========
 
 Each column gives the largest difference of the view from flat timing, in
@@ -286,18 +293,26 @@ limits:
   arrival of an output is later in the view than in the layout, because
   the kit's pin capacitances have a range and the early arrival takes its
   low end along the clock tree and the data path, so hold at the receiving
-  end is optimistic by that much. On the routed partition of R06 before
-  its ECO (``make timing-model-check-part`` with the sign-off extraction of
-  that stage) the gap was up to 24.6 ps at the slow corner, 17.1 ps at the
-  typical and 13.0 ps at the fast, on the ``bank_cmd_wdata`` outputs. In
-  the same run the late arrivals of the view were up to 9.7 ps early, and
-  every input arc agreed within 0.1 ps.
+  end is optimistic by that much. The partition's gap is largest on the
+  ``bank_cmd_wdata`` outputs. At the top, outputs that registers far apart
+  drive through shared logic have the largest gaps, up to 205.1 ps at the slow corner on
+  ``cfg_awready`` and ``cfg_wready``.
 * The checks are scalars written at an ideal input edge. At the top, a
   partition's checks keep that edge at its own pins, while in the layout
-  they see the slew of the top's wiring.
+  they see the slew of the top's wiring. This moves the top's input arcs
+  and late clock-to-output arcs by up to 32.2 ps at the slow corner, most on the scan ports and
+  on ``scan_en``, whose nets fan out to every partition.
 * The resets have a setup arc, the recovery at the first synchronizer
   stage, and no hold arc. They may be released at any time, so the slice
   may leave them untimed.
+
+The check fails at both levels, so the views are not held to the 10 ps
+tolerance. Until they are, the slice must time the block's ports with
+margins of at least the optimistic figures of the table at each corner:
+hold against the early clock-to-output and the input hold arcs, and setup
+against the input setup and late clock-to-output arcs. Flat timing of the
+block with the delivered netlists and SPEF is exact and can replace the
+views where the margins do not fit.
 
 7. Resets
 =========
@@ -377,11 +392,25 @@ Chains         Registers                        Clock     Pins
 103            Top, ``clk_ref`` domain          clk_ref   East edge
 ============== ================================ ========= ======================================
 
-The length of the chains, and with it the time of one load, is open until
-the scan shift simulation of both signed-off levels. ASAP7's scan
+The chains hold 47,687 flip-flops, as listed below from the scan shift
+simulation of R13's netlists (``make scan-shift-top``). A load of the
+longest chain takes 475 shift cycles, 4.75 us at 100 MHz. ASAP7's scan
 flip-flop has only an inverting output, so each chain is either true or
 inverted from ``scan_in`` to ``scan_out``, as its netlist gives it. The
-scan shift simulation checks the length and polarity of every chain.
+simulation checks the length and polarity of every chain. The six
+flip-flops of the reset synchronizers with an asynchronous set or clear
+are on no chain.
+
+============== ========== ====================================
+Chains         Flops      Output
+============== ========== ====================================
+12p to 12p+8   475 each   Inverted
+12p+9 to 12p+11 474 each  True
+96             145        Inverted
+97, 98         314 each   True
+99 to 102      313 each   Inverted
+103            86         True
+============== ========== ====================================
 
 9. Supply
 =========
@@ -391,8 +420,11 @@ scan shift simulation checks the length and polarity of every chain.
 
 The block has one supply, VDD and VSS. Its supply pins are the M9 straps of
 the top grid, which runs on M8 and M9 and joins the partitions' M6 supply
-pins through M7. The straps' number, width and pitch are open until the top
-run (``rsc_top.lef``, views-top).
+pins through M7. There are 148 upright straps of each rail, 2.0 um wide,
+over the full height of the block. Each rail's straps stand 6.264 um apart,
+the first VSS strap centred 4.926 um and the first VDD strap 7.926 um from
+the west edge (``rsc_top.lef``, R13). The partition's supply pins are 21
+level M6 straps of each rail, 0.288 um wide and 5.4 um apart.
 
 9.2 Supply points and IR drop
 -----------------------------
@@ -400,18 +432,20 @@ run (``rsc_top.lef``, views-top).
 The static IR drop of the block is computed with the supply points of the
 top's sign-off configuration, each a point on an M9 supply pin. The slice
 must feed the block at every one of those points. The drop limit of 2.5% per
-rail (15.75 mV at 0.63 V) is shared between the levels as listed below, and
+rail (17.5 mV at the typical corner's 0.7 V) is shared between the levels as listed below, and
 the drop of the slice's own grid comes on top of it.
 
-=========== ======= ========= ================= =================================
-Level       Share   mV        Measured          Run
-=========== ======= ========= ================= =================================
-Partition   1.0%    6.30      open              sign-off of the partition
-Top grid    1.5%    9.45      open              sign-off of the top
-=========== ======= ========= ================= =================================
+=========== ======= ========= ===================================== ======
+Level       Share   mV        Measured, VDD / VSS                   Run
+=========== ======= ========= ===================================== ======
+Partition   1.0%    7.00      0.244% / 0.240% (1.71 / 1.68 mV)      R10P
+Top grid    1.5%    10.50     0.534% / 0.685% (3.74 / 4.79 mV)      R13
+=========== ======= ========= ===================================== ======
 
-The drop rests on the workload activity and 1.5 mW for each SRAM macro,
-which is an estimate.
+There are 576 supply points for each rail, three on each M9 strap under
+each micro-bump pad of the floorplan ("Friarbird-RSC floorplan, clock and
+power", section 8.2). The drop rests on the workload activity and 1.5 mW
+for each SRAM macro, which is an estimate.
 
 10. Layers and blockages
 ========================
@@ -467,7 +501,6 @@ on a damaged copy in its self-test (``make abstract-selftest``,
 
 The following was not checked for this release:
 
-* Sign-off of the top, and every top figure marked open above.
 * The views' arcs against a slice driver and clock slew other than an ideal
   edge.
 * The SDC of each mode against a flat sign-off run of its own.

@@ -46,6 +46,10 @@ R09D  rsc_top  720de05 sign-off, part  pass       0           pass      0       
 R10   rsc_top  af762ec sign-off, part  +13.6      0           -3.8      0        --    --           r10_closure
 R10P  rsc_part f9b929d sign-off (ECO)  +1.4       0           +5.2      0        0     4,857.6      r10_closure
 R11   rsc_top  f9b929d sign-off (ECO)  +37.1      0           -11.9     0        0     2,601.3      r10_closure
+R12   rsc_top  8fccae3 sign-off (ECO)  +39.4      0           +3.1      0        0     2,604.1      r12_hold_round
+R13   rsc_top  b928a8a sign-off (ECO)  +39.4      0           +3.2      0        0     2,605.2      r12_hold_round
+RL1P  rsc_part 6a3b569 release         +1.4       0           +5.2      0        0     4,857.6      r12_hold_round
+RL1T  rsc_top  6a3b569 release         +39.4      0           +3.2      0        0     2,605.2      r12_hold_round
 ===== ======== ======= =============== ========== =========== ========= ======== ===== ============ ====================
 
 The grid of the top was sized on run R07A's placement (r07_top_power_grid).
@@ -56,3 +60,5 @@ extraction, before any ECO. Run R09D is a sign-off of the layout and
 timing checks only, whose DRC had not finished when it was recorded.
 Run R10 is a sign-off that was stopped before DRC and the mutants had
 ended; its other checks ran in full.
+Runs RL1P and RL1T are ``signoff run --release`` of release 1.0 on the
+databases of R10P and R13; both gave SIGNOFF PASS.

@@ -10,38 +10,33 @@ sub-banks each) and a top level (`rsc_top`) with the AXI4-Lite register file,
 the refresh time base, the uncorrectable-error log and the fast-row counts.
 It is implemented in ASAP7 with OpenROAD-flow-scripts at 900 MHz.
 
-![rsc_top after routing, run R11](runs/rsc_top_routed_r11.png)
+![rsc_top after routing, run R13](runs/rsc_top_routed_r13.png)
 
-The RTL is frozen (specification, section 14). In run R10
-(runs/r10_closure.rst) the partition was rebuilt with port budgets that
-carry the top's clock and the top was rebuilt on it (run R11). **rsc_part is
-signed off**: SIGNOFF PASS with its figures recorded in runs/signoff.csv
-(run R10P, commit f9b929d). **rsc_top is not signed off**: run R11 fails
-only on hold at FF, by 11.9 ps on five endpoints (0.8 ps on one at TT), the
-worst on a one-inverter path from a south channel stage into the east
-region, which the ECO's single hold round timed on the extraction from
-before its own routing. It passes setup in both modes at every corner, DRC,
-LVS, IR (VDD 0.53%, VSS 0.69% against its 1.5% share), clock slew and skew,
-electrical, macros, levels and its die-area goal; its record waits for a
-passing run. The committed views of both levels are R10P's and R11's. The
-project's flat timing across the hierarchy passes setup in both modes and
-fails hold at the fast corner by 13.1 ps (the same top path, and two scan
-inputs of `u_part6`); the clock-tree, SLVT, outline and scan-shift checks
-pass. Every open item stands in `signoff/pending` with its figure and cause;
-the mutants that survived sign-off's draw are listed in
-runs/r10_closure.rst, section 6.
+This is **release 1.0** (doc/release_notes.rst). **Both levels are signed
+off**: `rsc_part` in run R10P and `rsc_top` in run R13, each with SIGNOFF
+PASS and its figures recorded in runs/signoff.csv, and `signoff run
+--release` passes at both levels on the same databases. The RTL is frozen
+(specification, section 14). The project's own checks pass on R13: flat
+timing across the hierarchy in both modes at both corners, the clock-tree,
+SLVT, outline, scan shift and abstract checks. One item is open in
+`signoff/pending`: the Liberty views of both levels differ from flat
+timing by more than the 10 ps tolerance of the timing-model check (early
+clock-to-output up to 25.5 ps at the partition and 205.1 ps at the top, at
+SS), so the slice must time the block's ports with the margins given in
+the integration datasheet, section 6. The hand-off views are under
+`views/` and are described in doc/integration.rst.
 
 ## Targets and results
 
 The table lists the specification's targets against the measured results,
-with the run that made each figure. Runs R10P and R11 are the sign-off
-runs of the partition and the top (runs/r10_closure.rst); their figures
-are those of commit f9b929d (partition) and of the commit that records
-run R11 (top).
+with the run that made each figure. R10P is the partition's sign-off run
+(runs/r10_closure.rst), whose figures are those of commit f9b929d, and R13
+is the top's (runs/r12_hold_round.rst), whose figures are those of commit
+b928a8a.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Demand rate, lowest partition | >= 0.85 per cycle | 0.914 | R10P and R11, bench |
+| Demand rate, lowest partition | >= 0.85 per cycle | 0.914 | R10P and R13, bench |
 | Demand latency | <= 4 cycles | 3 | same |
 | Class-update latency | <= 5 cycles | 5 | same |
 | Refresh delay under a report flood | within the class interval | 11 slots | same |
@@ -55,27 +50,30 @@ run R11 (top).
 | rsc_part cell area, utilization | 53% at the floorplan | 4,858 um2; 52.1% placed, 57.5% after routing | R10P, `scripts/check_outline.py` |
 | rsc_part SLVT share | <= 25% | 0.4% | R10P, `scripts/slvt_share.py` |
 | rsc_part outline, die area | 107.892 x 110.160 um, 11,886 um2 | same, goal met | R10P |
-| rsc_top outline, die area | 932.256 x 130.140 um, 121,324 um2 | same, goal met | R11 |
-| Coverage, lines and branches | >= 90% | 100% and 100% at both levels | R10P, R11 |
-| Mutants caught | 26 of 30, 14 of 20 | 30 of 30 and 19 of 20 (rsc_part), 29 of 30 and 18 of 20 (rsc_top) | R10P, R11 |
-| rsc_top setup slack, func, SS / TT / FF | >= 0 | +37.1 / +179.6 / +256.5 ps | R11 |
-| rsc_top hold slack, func, SS / TT / FF | >= 0 | +8.2 / -0.8 / -11.9 ps (5 endpoints at FF) | R11 |
-| rsc_top setup and hold, shift | >= 0 | +1,056 ps, -11.9 ps (the same path) | R11 |
-| rsc_top DRC, routing, LVS | clean | pass, 0, pass | R11 |
-| rsc_top static IR drop, VDD / VSS | <= 1.5% (top share) | 0.53% / 0.69% | R11 |
-| rsc_top power, workload, with the partitions | -- | 243.2 mW | R11 |
-| rsc_top clock skew, clock slew (TT) | slew <= 60 ps | 63.2 ps, 33.5 ps | R11 |
-| rsc_top port-register skew | <= 55.6 ps | 20.4 ps | R11 |
-| rsc_top slew pins | <= 320 ps | none over | R11 |
-| rsc_top SLVT share | <= 25% | 0.1% | R11, `scripts/slvt_share.py` |
-| Flat timing, func, slow / fast | >= 0 | setup +7.9 ps / hold -13.1 ps | R11, `scripts/flat_timing.tcl` |
-| Flat timing, shift, slow / fast | >= 0 | setup +1,056 ps, hold +4.7 ps / hold -13.1 ps | R11, `scripts/flat_timing.tcl` |
-| Clock balance across levels, slow / fast | within 55.6 ps | partitions 18.4 / 16.5 ps apart, top -3.7 / -10.1 ps, clk_cfg -23.1 / -44.7 ps | R11, `scripts/clock_tree.tcl` |
-| Scan shift, every chain | pass | rsc_part 12 chains, rsc_top 104 chains (47,687 flops), pass | R10P, R11, `make scan-shift-part scan-shift-top` |
-| Sign-off, rsc_part | SIGNOFF PASS | SIGNOFF PASS | R10P |
-| Sign-off, rsc_top | SIGNOFF PASS | FAIL: hold at FF -11.9 ps on 5 endpoints; clocks, electrical and record failed only on their pending rows, which had nothing left to fail | R11 |
+| rsc_top outline, die area | 932.256 x 130.140 um, 121,324 um2 | same, goal met | R13 |
+| Coverage, lines and branches | >= 90% | 100% and 100% at both levels | R10P, R13 |
+| Mutants caught | 26 of 30, 14 of 20 | 30 of 30 and 19 of 20 (rsc_part), 29 of 30 and 18 of 20 (rsc_top) | R10P, R13 |
+| rsc_top setup slack, func, SS / TT / FF | >= 0 | +39.4 / +177.6 / +256.6 ps | R13 |
+| rsc_top hold slack, func, SS / TT / FF | >= 0 | +18.8 / +15.5 / +3.2 ps | R13 |
+| rsc_top setup and hold, shift | >= 0 | +1,056.4 ps, +3.2 ps | R13 |
+| rsc_top DRC, routing, LVS | clean | pass, 0, pass | R13 |
+| rsc_top static IR drop, VDD / VSS | <= 1.5% (top share) | 0.534% / 0.685% | R13, runs/rsc_top_ir_drop_r13.png |
+| rsc_top power, workload, with the partitions | -- | 243.2 mW | R13 |
+| rsc_top clock skew, clock slew (TT) | slew <= 60 ps | 63.2 ps, 34.7 ps | R13 |
+| rsc_top port-register skew | <= 55.6 ps | 20.6 ps | R13 |
+| rsc_top slew pins | <= 320 ps | none over | R13 |
+| rsc_top cell area | -- | 2,605.2 um2 | R13 |
+| rsc_top SLVT share | <= 25% | 0.1% | R13, `scripts/slvt_share.py` |
+| Flat timing, func, SS / FF | >= 0 | setup +7.9 ps, hold +11.7 ps / setup +231.3 ps, hold +1.5 ps | R13, `scripts/flat_timing.tcl` |
+| Flat timing, shift, SS / FF | >= 0 | setup +1,056.4 ps, hold +11.7 ps / hold +1.5 ps | R13, `scripts/flat_timing.tcl` |
+| Clock balance across levels, SS / FF | within 55.6 ps | partitions 18.4 / 16.5 ps apart, top -3.7 / -10.1 ps, clk_cfg -23.2 / -44.8 ps | R13, `scripts/clock_tree.tcl` |
+| Scan shift, every chain | pass | rsc_part 12 chains, rsc_top 104 chains (47,687 flops), pass | R10P, R13, `make scan-shift-part scan-shift-top` |
+| Abstract against GDS | pass | pass at both levels | R10P, R13, `make abstract-check` |
+| Timing views against flat timing | within 10 ps | 25.5 ps (rsc_part), 205.1 ps (rsc_top), early clock-to-output at SS | R10P, R13, `make timing-model-check` (open) |
+| Sign-off, rsc_part | SIGNOFF PASS | SIGNOFF PASS, and with --release | R10P |
+| Sign-off, rsc_top | SIGNOFF PASS | SIGNOFF PASS, and with --release | R13 |
 
-Open items stand in `signoff/pending`.
+The open item stands in `signoff/pending` with its figure and cause.
 
 ## Tools
 
@@ -96,12 +94,16 @@ lock,design,bench` and coverage at both levels, the mutant check, the
 partition flow through global placement with its CI gate and floorplan
 check, and `signoff run --early` on both levels.
 
-`make signoff` takes several hours. It builds the partition to GDS, repairs
-its last slew and port misses by the ECO stage on the routed database
-(`make part-eco`), writes the partition's views for the top, one corner per
-session, builds the top to GDS, and runs `signoff run` at both levels, the
-flat timing and clock-tree scripts across the hierarchy, the SLVT and
-outline checks and the scan shift simulation of every chain.
+`make signoff` takes about four hours on 8 threads. It builds the
+partition to GDS, repairs its last slew and port misses by the ECO stage on
+the routed database (`make part-eco`), writes the partition's views for the
+top, one corner per session, builds the top to GDS with its two ECO rounds
+(`make top-eco`: repair, then hold on the repaired database's own
+extraction), writes the hand-off views of both levels (`make views`), and
+runs `signoff run` at both levels, the flat timing and clock-tree scripts
+across the hierarchy, the SLVT and outline checks and the scan shift
+simulation of every chain. `make abstract-check` and `make
+timing-model-check` hold the views to the layout.
 
 ## Layout of the repository
 
