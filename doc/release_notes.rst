@@ -37,8 +37,10 @@ commit 6a3b569 (runs RL1P and RL1T in ``runs/index.rst``). The databases
 were built stage by stage over runs R10P to R13. ``make signoff`` from a
 clean checkout of commit 3566b8d, whose RTL, constraints and flow equal the
 release's, rebuilt the same partition and top: their final netlists and DEF
-files and the committed views are identical to those of R10P and R13, and
-the partition's sign-off in that run passed. The project's own checks on the
+files and the committed views are identical to those of R10P and R13. In
+that run both levels gave SIGNOFF PASS with figures equal to those
+recorded, and the project's checks and the scan shift simulation passed
+(``make signoff`` exit 0). The project's own checks on the
 same databases gave the results below.
 
 ==================================== ======================================

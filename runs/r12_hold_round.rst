@@ -155,8 +155,10 @@ R10P's partition (``SIGNOFF PASS rsc_part: 30 passed``) and R13's top
 ``make signoff`` from a clean checkout of commit 3566b8d, whose RTL,
 constraints and flow equal those of the release, rebuilt both levels from
 synthesis. Its partition and top netlists and DEF files are identical to
-R10P's and R13's, as are the views that it wrote, and its partition
-sign-off passed.
+R10P's and R13's, as are the views that it wrote. Both levels gave
+SIGNOFF PASS with ``--record``, whose figures equal the committed ones,
+and the own checks and both scan shift simulations passed: ``signoff:
+rsc_part exit 0, rsc_top exit 0, own checks exit 0, scan shift exit 0``.
 
 5. Open
 =======

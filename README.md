@@ -15,7 +15,9 @@ It is implemented in ASAP7 with OpenROAD-flow-scripts at 900 MHz.
 This is **release 1.0** (doc/release_notes.rst). **Both levels are signed
 off**: `rsc_part` in run R10P and `rsc_top` in run R13, each with SIGNOFF
 PASS and its figures recorded in runs/signoff.csv, and `signoff run
---release` passes at both levels on the same databases. The RTL is frozen
+--release` passes at both levels on the same databases. `make signoff`
+from a clean checkout rebuilt both levels to the same netlists and views
+and passed every sign-off and project check. The RTL is frozen
 (specification, section 14). The project's own checks pass on R13: flat
 timing across the hierarchy in both modes at both corners, the clock-tree,
 SLVT, outline, scan shift and abstract checks. One item is open in
