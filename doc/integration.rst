@@ -31,14 +31,16 @@ SRAM macros, which have a typical view only, are estimates.
 ``make views`` writes the views of both levels from the final database of
 each level and the parasitics that sign-off extracted from it. The views of
 ``rsc_top`` are listed below. The ``rsc_part`` views have the same form and
-are written first, because the top's timing views read them.
+are written first, because the top's timing views read the partition's
+netlist and its constraints read the partition's Liberty views.
 
 ============ ================================ ========= ===================================
 View         File                             Kept in   Content
 ============ ================================ ========= ===================================
 GDS          ``rsc_top.gds``                  build     Whole block, partitions merged
 LEF abstract ``rsc_top.lef``                  views     Outline, pins, obstructions
-Liberty      ``rsc_top_{slow,typ,fast}.lib``  views     Port timing, one corner each
+Liberty      ``rsc_top_{slow,typ,fast}.lib``  views     Port timing, one corner each, late
+Liberty      ``rsc_top_*_early.lib``          views     The same with early clock-to-output
 Pin order    ``rsc_top_pins.txt``             views     Edge, layer, order and offset
 Netlist      ``rsc_top.v``                    build     Verilog, partitions as instances
 SPEF         ``rsc_top_{slow,typ,fast}.spef`` build     Sign-off extraction, SS, TT and FF
@@ -73,9 +75,14 @@ views built again from the database that it judges.
 2.3 How the views are written
 -----------------------------
 
-Each Liberty view is written by ``write_timing_model`` in an OpenROAD
-session with only its own corner loaded, from the flow's SDC of that
-database. Three kinds of command are left out of that SDC:
+Each Liberty view is written by ``write_timing_model`` in a session with
+only its own corner loaded, from the flow's SDC of that database. The
+partition's session is an OpenROAD session on its database. The top's is
+an OpenSTA session on the flat netlist: the top's netlist with each
+partition's netlist inside and the sign-off SPEF of both levels, each
+partition's read under its instance name. Its arcs therefore carry the
+partitions' paths as wired, with the slew that the top's wiring gives the
+partitions' pins. Three kinds of command are left out of the SDC:
 
 * driving cells, which would be counted into every arc, the clock's too,
 * derates, which the level that reads the view applies itself,
@@ -86,6 +93,17 @@ database. Three kinds of command are left out of that SDC:
 The clocks are propagated from an ideal edge at the clock pin, and every
 input switches with an ideal edge. Before the view is written, the session
 requires every driver with a load to carry the sign-off parasitics.
+
+``write_timing_model`` gives each clock-to-output arc one value, from the
+latest arrival at the output. The same session then writes the earliest
+and the latest arrival at each output, per clock edge and transition, and
+``flow/views/early_view.py`` writes the early view of the corner: the late
+view with each clock-to-output table moved earlier by the difference of
+the two arrivals. Its checks and clock tree paths are those of the late
+view. Its library is named ``rsc_top_early`` (``rsc_part_early``), and its
+cell keeps the block's name. The slice reads the late view for the
+maximum analysis and the early view for the minimum analysis of each
+corner, in OpenSTA with ``read_liberty -max`` and ``read_liberty -min``.
 
 The SDC of each mode is written from the committed constraints with the
 slow and fast corners loaded. Its port delays refer to the register nearest

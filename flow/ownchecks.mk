@@ -64,10 +64,12 @@ outline-check:
 	    --placed rsc_part $(OWN_PART_PLACED) \
 	    --level rsc_top $(OWN_TOP_OUT)/layout/final.odb
 
-# Every check runs, and any failure fails the whole
+# Every check runs, and any failure fails the whole. The views' checks
+# (views.mk) hold the hand-off views to the layout.
 own-checks:
 	@status=0; \
-	for check in slvt-share outline-check flat-timing clock-tree; do \
+	for check in slvt-share outline-check flat-timing clock-tree \
+	             abstract-check timing-model-check-part timing-model-check; do \
 	    $(MAKE) --no-print-directory $$check || status=1; done; \
 	if [ $$status -eq 0 ]; then echo "own-checks: PASS"; else echo "own-checks: FAIL"; fi; \
 	exit $$status

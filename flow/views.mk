@@ -52,11 +52,32 @@ env VIEWS_LEVEL=$(1) VIEWS_TASK=$(2) VIEWS_TARGET=$(4) VIEWS_OUT=$(VIEWS_WORK)/$
 	      echo "views.mk: $(1) $(3) failed, see $(VIEWS_WORK)/logs/$(1)_$(3).log"; exit 1; }
 endef
 
-# $(call views_level,level,database,parasitics,top signal layer,target,variables)
+# $(call views_flat_session,level,corner,target,variables)
+# The top's timing view of one corner, from its flat netlist in OpenSTA
+define views_flat_session
+env VIEWS_LEVEL=$(1) VIEWS_CORNER=$(2) VIEWS_TARGET=$(3) VIEWS_OUT=$(VIEWS_WORK)/$(1) \
+	    VIEWS_PLATFORM=$(VIEWS_PLATFORM) $(4) \
+	    sta -no_splash -threads $(VIEWS_THREADS) -exit $(VIEWS_ROOT)/flow/views/flat_model.tcl \
+	    > $(VIEWS_WORK)/logs/$(1)_$(2).log 2>&1 || \
+	    { grep -h '^Error' $(VIEWS_WORK)/logs/$(1)_$(2).log | tail -5; \
+	      echo "views.mk: $(1) $(2) failed, see $(VIEWS_WORK)/logs/$(1)_$(2).log"; exit 1; }
+endef
+
+# $(call views_early,level,corner)
+# The early view of one corner, from the late view and the arrivals at the
+# outputs that the view's session wrote
+define views_early
+$(VIEWS_PYTHON) $(VIEWS_ROOT)/flow/views/early_view.py --late $(VIEWS_WORK)/$(1)/$(1)_$(2).lib \
+	    --arrivals $(VIEWS_WORK)/logs/$(1)_$(2)_arrivals.txt --library $(1)_early \
+	    --out $(VIEWS_WORK)/$(1)/$(1)_$(2)_early.lib
+endef
+
+# $(call views_level,level,database,parasitics,top signal layer,target,variables,flat variables)
 # The parasitics must be sign-off's extraction of this database, so they
 # must be newer than it. Each corner's timing view is written in a session
 # of its own, because with several corners loaded every view gets the slow
-# clock-to-output.
+# clock-to-output. Given flat variables, the timing views come from the
+# flat netlist (views_flat_session), else from the level's database.
 define views_level
 @test -f $(2) || { echo "views.mk: no database $(2)"; exit 1; }
 	@for corner in SS TT FF; do \
@@ -68,8 +89,10 @@ define views_level
 	mkdir -p $(VIEWS_WORK)/$(1) $(VIEWS_WORK)/logs $(VIEWS_COMMITTED)/$(1)
 	$(call views_session,$(1),layout,layout,$(5),VIEWS_ODB=$(2) VIEWS_TOP_LAYER=$(4))
 	$(foreach corner,slow typ fast,
-	$(call views_session,$(1),model,$(corner),$(5),VIEWS_ODB=$(2) VIEWS_SDC=$(dir $(2))6_final.sdc \
-	    VIEWS_SPEF_DIR=$(3) VIEWS_CORNER=$(corner) $(6)))
+	$(if $(7),$(call views_flat_session,$(1),$(corner),$(5),VIEWS_SDC=$(dir $(2))6_final.sdc \
+	    VIEWS_SPEF_DIR=$(3) $(7)),$(call views_session,$(1),model,$(corner),$(5),VIEWS_ODB=$(2) \
+	    VIEWS_SDC=$(dir $(2))6_final.sdc VIEWS_SPEF_DIR=$(3) VIEWS_CORNER=$(corner) $(6)))
+	$(call views_early,$(1),$(corner)))
 	$(foreach mode,func shift,
 	$(call views_session,$(1),sdc,$(mode),$(5),VIEWS_ODB=$(2) VIEWS_SPEF_DIR=$(3) VIEWS_MODE=$(mode) $(6)))
 	cp $(dir $(2))6_final.gds $(VIEWS_WORK)/$(1)/$(1).gds
@@ -80,17 +103,21 @@ define views_level
 	  cd $(VIEWS_WORK)/$(1) && md5sum $(2) $(dir $(2))6_final.sdc $(3)/SS.spef $(3)/TT.spef $(3)/FF.spef \
 	      $(1).lef $(1).v $(1).gds $(1)_pins.txt $(1)_*.lib $(1)_*.spef $(1)_*.sdc; } > $(VIEWS_WORK)/$(1)/source.txt
 	cp $(VIEWS_WORK)/$(1)/$(1).lef $(VIEWS_WORK)/$(1)/$(1)_pins.txt \
-	    $(foreach corner,slow typ fast,$(VIEWS_WORK)/$(1)/$(1)_$(corner).lib) $(VIEWS_COMMITTED)/$(1)/
+	    $(foreach corner,slow typ fast,$(VIEWS_WORK)/$(1)/$(1)_$(corner).lib $(VIEWS_WORK)/$(1)/$(1)_$(corner)_early.lib) \
+	    $(VIEWS_COMMITTED)/$(1)/
 	@echo "views: $(1) built in $(VIEWS_WORK)/$(1), LEF, Liberty and pin order copied to $(VIEWS_COMMITTED)/$(1)"
 endef
 
 views-part: views-platform
 	$(call views_level,rsc_part,$(abspath $(VIEWS_PART_ODB)),$(abspath $(VIEWS_PART_SPEF)),M6,views-part)
 
-# The top's timing views read the partition's, so the partition goes first
+# The top's constraints read the partition's views and its timing views the
+# partition's netlist, so the partition goes first
 views-top: views-part
 	$(call views_level,rsc_top,$(abspath $(VIEWS_TOP_ODB)),$(abspath $(VIEWS_TOP_SPEF)),M7,views-top,\
-	    VIEWS_PART_LIBS=$(VIEWS_WORK)/rsc_part)
+	    VIEWS_PART_LIBS=$(VIEWS_WORK)/rsc_part,\
+	    VIEWS_NETLIST=$(VIEWS_WORK)/rsc_top/rsc_top.v VIEWS_PART_NETLIST=$(VIEWS_WORK)/rsc_part/rsc_part.v \
+	    VIEWS_PART_SPEF_DIR=$(abspath $(VIEWS_PART_SPEF)))
 
 views: views-top
 
@@ -198,28 +225,41 @@ abstract-selftest: views-platform
 	        --gds $(VIEWS_SELFTEST)/abstract/missing.gds,fail)
 	@echo "abstract-selftest: PASS"
 
-# A view written from the small flat case's own netlist must pass. Copies
-# with a shifted setup, an early output and a lost hold arc, and a view
-# written with the driving cell left in, must fail.
+# A view written from the small flat case's own netlist, with its early
+# view, must pass. Copies with a shifted setup, an early output and a lost
+# hold arc, an early view with a late output, a view written with the
+# driving cell left in, and a view without its early view must fail.
 VIEWS_FLAT  = $(VIEWS_CASES)/own_flat
 VIEWS_MODEL_SMALL = $(VIEWS_MODEL) --level rsc_top --corner slow \
                     --top-out $(VIEWS_FLAT)/rsc_top --part-out $(VIEWS_FLAT)/rsc_part
+VIEWS_MODEL_DIR = $(VIEWS_SELFTEST)/model
 
 timing-model-selftest: views-platform
-	@rm -rf $(VIEWS_SELFTEST)/model
-	@mkdir -p $(VIEWS_SELFTEST)/model/good $(VIEWS_SELFTEST)/model/damaged $(VIEWS_SELFTEST)/model/driven
-	env MODEL_PLATFORM=$(VIEWS_PLATFORM) MODEL_CASE=$(VIEWS_FLAT) MODEL_OUT=$(VIEWS_SELFTEST)/model \
+	@rm -rf $(VIEWS_MODEL_DIR)
+	@mkdir -p $(VIEWS_MODEL_DIR)/good $(VIEWS_MODEL_DIR)/damaged $(VIEWS_MODEL_DIR)/driven $(VIEWS_MODEL_DIR)/late_only
+	env MODEL_PLATFORM=$(VIEWS_PLATFORM) MODEL_CASE=$(VIEWS_FLAT) MODEL_OUT=$(VIEWS_MODEL_DIR) \
+	    MODEL_VIEWS=$(VIEWS_ROOT)/flow/views \
 	    sta -no_splash -exit $(VIEWS_CASES)/timing_model/small_model.tcl > $(VIEWS_SELFTEST)/small_model.log 2>&1
-	python3 $(VIEWS_CASES)/timing_model/damage_model.py $(VIEWS_SELFTEST)/model/good/rsc_top_slow.lib \
-	    $(VIEWS_SELFTEST)/model/damaged/rsc_top_slow.lib
+	for case in good driven; do \
+	    python3 $(VIEWS_ROOT)/flow/views/early_view.py --late $(VIEWS_MODEL_DIR)/$$case/rsc_top_slow.lib \
+	        --arrivals $(VIEWS_MODEL_DIR)/$$case/rsc_top_slow_arrivals.txt --library rsc_top_early \
+	        --out $(VIEWS_MODEL_DIR)/$$case/rsc_top_slow_early.lib || exit 1; \
+	done
+	python3 $(VIEWS_CASES)/timing_model/damage_model.py $(VIEWS_MODEL_DIR)/good/rsc_top_slow.lib \
+	    $(VIEWS_MODEL_DIR)/damaged/rsc_top_slow.lib \
+	    $(VIEWS_MODEL_DIR)/good/rsc_top_slow_early.lib $(VIEWS_MODEL_DIR)/damaged/rsc_top_slow_early.lib
+	cp $(VIEWS_MODEL_DIR)/good/rsc_top_slow.lib $(VIEWS_MODEL_DIR)/late_only/
 	$(call views_expect,model_good,PASS  timing_model rsc_top slow,\
-	    $(VIEWS_MODEL_SMALL) --models $(VIEWS_SELFTEST)/model/good --work $(VIEWS_SELFTEST)/model/good,pass)
+	    $(VIEWS_MODEL_SMALL) --models $(VIEWS_MODEL_DIR)/good --work $(VIEWS_MODEL_DIR)/good,pass)
 	$(call views_expect,model_damaged,input setup bank_rd_data\[3\] rise on clk_core +40.0 ps,\
-	    $(VIEWS_MODEL_SMALL) --models $(VIEWS_SELFTEST)/model/damaged --work $(VIEWS_SELFTEST)/model/damaged,fail)
+	    $(VIEWS_MODEL_SMALL) --models $(VIEWS_MODEL_DIR)/damaged --work $(VIEWS_MODEL_DIR)/damaged,fail)
 	$(call views_text,model_damaged,clock to output late llc_rsp_valid\[5\] rise on clk_core -40)
+	$(call views_text,model_damaged,clock to output early llc_rsp_valid\[4\] rise on clk_core +39.9 ps)
 	$(call views_text,model_damaged,missing from the model: input hold cfg_wdata)
 	$(call views_expect,model_driven,arcs differ by more than 10 ps,\
-	    $(VIEWS_MODEL_SMALL) --models $(VIEWS_SELFTEST)/model/driven --work $(VIEWS_SELFTEST)/model/driven,fail)
+	    $(VIEWS_MODEL_SMALL) --models $(VIEWS_MODEL_DIR)/driven --work $(VIEWS_MODEL_DIR)/driven,fail)
+	$(call views_expect,model_late_only,cannot check: .*no file .*rsc_top_slow_early.lib,\
+	    $(VIEWS_MODEL_SMALL) --models $(VIEWS_MODEL_DIR)/late_only --work $(VIEWS_MODEL_DIR)/late_only,fail)
 	$(call views_expect,model_missing,cannot check,\
-	    $(VIEWS_MODEL_SMALL) --models $(VIEWS_SELFTEST)/model/missing --work $(VIEWS_SELFTEST)/model/missing,fail)
+	    $(VIEWS_MODEL_SMALL) --models $(VIEWS_MODEL_DIR)/missing --work $(VIEWS_MODEL_DIR)/missing,fail)
 	@echo "timing-model-selftest: PASS"

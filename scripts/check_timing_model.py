@@ -44,6 +44,7 @@ def port_timing(side, corner, arguments, work):
                        PORT_RESULT=str(result), PORT_WORK=str(work), PORT_PLATFORM=arguments.platform,
                        PORT_OUT=level_out, PORT_PART_OUT=arguments.part_out,
                        PORT_MODEL=str(Path(arguments.models) / f"{arguments.level}_{corner}.lib"),
+                       PORT_MODEL_EARLY=str(Path(arguments.models) / f"{arguments.level}_{corner}_early.lib"),
                        PORT_ASYNCHRONOUS=" ".join(ASYNCHRONOUS[arguments.level]))
     command = ["sta", "-no_splash", "-threads", str(arguments.threads), "-exit", str(PORT_TIMING)]
     with open(log, "w") as stream:
@@ -113,7 +114,7 @@ def compare(name, model, flat, ports, report):
     if over:
         over.sort(key=lambda item: -abs(item[0]))
         listed = "; ".join(f"{KINDS[key[0]]} {key[1]} {key[3]} on {key[2]} {value:+.1f} ps"
-                           for value, key in over[:5])
+                           for value, key in over[:10])
         failures.append(f"{len(over)} arcs differ by more than {TOLERANCE_PS:g} ps: {listed}")
     if missing:
         failures.append(f"{len(missing)} flat arcs missing from the model: {listing(missing)}")
@@ -127,7 +128,7 @@ def main():
     parser = argparse.ArgumentParser(description="Liberty views of a level against flat timing of "
                                                  "the signed-off netlists and parasitics")
     parser.add_argument("--level", choices=sorted(ASYNCHRONOUS), default="rsc_top")
-    parser.add_argument("--models", required=True, help="folder of LEVEL_CORNER.lib")
+    parser.add_argument("--models", required=True, help="folder of LEVEL_CORNER.lib and LEVEL_CORNER_early.lib")
     parser.add_argument("--top-out", default=str(ROOT / "build" / "signoff" / "rsc_top"),
                         help="sign-off folder of the top, with layout/final.v and parasitics/")
     parser.add_argument("--part-out", default=str(ROOT / "build" / "signoff" / "rsc_part"),

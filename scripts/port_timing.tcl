@@ -81,7 +81,10 @@ if {$side eq "flat"} {
 } else {
     # The view is placed in a wrapper with the level's own ports, so that
     # both sides name every port alike
-    read_liberty [need [file normalize $::env(PORT_MODEL)]]
+    # The late view serves the maximum analysis and the early view the
+    # minimum one, as the slice reads them
+    read_liberty -max [need [file normalize $::env(PORT_MODEL)]]
+    read_liberty -min [need [file normalize $::env(PORT_MODEL_EARLY)]]
     set names [lmap name [split $header ,] {string trim $name}]
     set declarations [regexp -all -inline -line {^\s*(?:input|output|inout)\s[^;]*;} $body]
     set wrapper $work/${level}_wrapper.v

@@ -85,8 +85,10 @@ def interpolate(index, table, load):
     return y0 + (y1 - y0) * (load - x0) / (x1 - x0)
 
 
-def read_liberty(path):
-    """Arcs as (pin, related clock, kind, worst value in ps)."""
+def read_liberty(path, early=False):
+    """Arcs as (pin, related clock, kind, worst value in ps). In an early
+    view the clock-to-output arcs are of kind early and take the smaller
+    of rise and fall."""
     text = path.read_text()
     if 'time_unit                      : "1ps"' not in text:
         raise ValueError(f"{path}: time unit is not 1ps")
@@ -112,7 +114,8 @@ def read_liberty(path):
                     delays.append(interpolate(values(index), values(table), load_of(pin)))
                 if not delays:
                     raise ValueError(f"{path}: clock-to-output arc of {pin} without a table")
-                arcs.append((pin, related.group(1), "output", max(delays)))
+                arcs.append((pin, related.group(1), "early", min(delays)) if early
+                            else (pin, related.group(1), "output", max(delays)))
             else:
                 raise ValueError(f"{path}: timing type {kind} of {pin} not understood")
     return arcs, trees
@@ -151,6 +154,8 @@ def main():
 
     for corner in CORNERS:
         arcs, trees = read_liberty(folder / f"{level}_{corner}.lib")
+        early, _ = read_liberty(folder / f"{level}_{corner}_early.lib", early=True)
+        arcs += [arc for arc in early if arc[2] == "early"]
         for (clock, side), numbers in sorted(trees.items()):
             print(f"{corner} clock tree {clock} {side} rise {numbers[0]:.1f} fall {numbers[1]:.1f} ps")
         worst = {}
@@ -159,7 +164,8 @@ def main():
             if group is None:
                 continue
             key = (group, kind)
-            if key not in worst or value > worst[key][0]:
+            sign = -1 if kind == "early" else 1
+            if key not in worst or sign * value > sign * worst[key][0]:
                 worst[key] = (value, pin, clock)
         for (group, kind), (value, pin, clock) in sorted(worst.items()):
             print(f"{corner} {group:6s} {kind:6s} {value:8.1f} ps  {pin} on {clock}")

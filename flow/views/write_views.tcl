@@ -9,15 +9,7 @@ set platform [file normalize $::env(VIEWS_PLATFORM)]
 set stamp    "written by make $::env(VIEWS_TARGET)"
 file mkdir $out
 
-proc prepend {file line} {
-    set stream [open $file r]
-    set text [read $stream]
-    close $stream
-    set stream [open $file w]
-    puts $stream $line
-    puts -nonewline $stream $text
-    close $stream
-}
+source [file join [file dirname [info script]] view_common.tcl]
 
 # ----------------------------------------------------------------------------
 # Libraries
@@ -78,70 +70,14 @@ proc read_database {} {
     return $block
 }
 
-proc read_parasitics {file args} {
-    if {![file readable $file]} {
-        error "no parasitics $file"
-    }
-    set stream [open $file r]
-    set header [read $stream 2000]
-    close $stream
-    if {![regexp -line {^\*DESIGN\s+"?([^"\s]+)"?} $header -> named] || $named ne $::level} {
-        error "$file is not the parasitics of $::level"
-    }
-
-    # A slash inside a flat name is no divider unless the file says so
-    regexp -line {^\*DIVIDER\s+(\S)} $header -> divider
-    sta::set_path_divider $divider
-    read_spef {*}$args $file
-    sta::set_path_divider /
-}
-
-# Every driver with a load must carry the extracted wires
-proc check_annotation {} {
-    sta::redirect_string_begin
-    report_parasitic_annotation -report_unannotated
-    set listing [sta::redirect_string_end]
-    set section ""
-    set loaded {}
-    set partial 0
-    foreach line [split $listing \n] {
-        if {[regexp {^Found (\d+) (partially )?unannotated drivers} $line -> count part]} {
-            set section [expr {$part eq "" ? "none" : "partial"}]
-            if {$section eq "partial"} {
-                set partial $count
-            }
-            continue
-        }
-        set name [string trim $line]
-        if {$section ne "none" || $name eq ""} continue
-        set driver [get_pins -quiet $name]
-        if {$driver eq ""} {
-            set driver [get_ports -quiet $name]
-        }
-        if {$driver eq "" || [llength [get_fanout -from $driver -pin_levels 1 -flat]] > 1} {
-            lappend loaded $name
-        }
-    }
-    if {$section eq ""} {
-        error "no parasitic annotation report"
-    }
-    if {[llength $loaded] || $partial} {
-        error "[llength $loaded] loaded drivers without parasitics ([join [lrange $loaded 0 4] {, }])\
-               and $partial partly annotated"
-    }
-}
-
 # ----------------------------------------------------------------------------
 # Timing view of one corner
 # ----------------------------------------------------------------------------
 
-# The flow SDC without its driving cells, which write_timing_model would
-# count into every arc (the clock port's too), and without the derates,
-# which the level that reads the view applies itself. A port under
-# set_max_delay would get an arc without its register's setup time, and
-# without the clock latency where the bound ignores it, so the bounds on
-# scan_en, test_mode and the resets are left out as well and those ports
-# keep the checks of the registers behind them.
+# The flow SDC as write_view_sdc leaves it, sign-off's extraction, and the
+# late view from write_timing_model. The earliest and latest arrival at
+# each output go to a file of their own, from which early_view.py makes
+# the early view.
 if {$task eq "model"} {
     set corner $::env(VIEWS_CORNER)
     set process [dict get {slow SS typ TT fast FF} $corner]
@@ -149,22 +85,11 @@ if {$task eq "model"} {
     read_corner $corner
     read_database
 
-    set stream [open [file normalize $::env(VIEWS_SDC)] r]
-    set text [regsub -all {\\\n} [read $stream] " "]
-    close $stream
-    set kept {}
-    foreach line [split $text \n] {
-        if {[regexp {^\s*(set_driving_cell|set_timing_derate)\M} $line]
-            || [regexp {^\s*set_max_delay\M.*-from\s+\[(list\s+\[)?get_ports\M} $line]} continue
-        lappend kept $line
-    }
     set sdc [file dirname $out]/logs/${level}_${corner}_view.sdc
-    set stream [open $sdc w]
-    puts $stream [join $kept \n]
-    close $stream
+    write_view_sdc [file normalize $::env(VIEWS_SDC)] $sdc
     read_sdc $sdc
 
-    read_parasitics [file normalize $::env(VIEWS_SPEF_DIR)]/$process.spef
+    read_view_parasitics [file normalize $::env(VIEWS_SPEF_DIR)]/$process.spef $level
     check_annotation
 
     set_propagated_clock [all_clocks]
@@ -174,6 +99,7 @@ if {$task eq "model"} {
     write_timing_model -scene $corner -library_name $level -cell_name $level $view
     prepend $view "/* $level timing view, $corner corner, $stamp */"
     puts "views: $view"
+    write_output_arrivals [file dirname $out]/logs/${level}_${corner}_arrivals.txt
 }
 
 # ----------------------------------------------------------------------------
@@ -320,8 +246,8 @@ if {$task eq "sdc"} {
     read_corner slow
     read_corner fast
     read_database
-    read_parasitics [file normalize $::env(VIEWS_SPEF_DIR)]/SS.spef -corner slow
-    read_parasitics [file normalize $::env(VIEWS_SPEF_DIR)]/FF.spef -corner fast
+    read_view_parasitics [file normalize $::env(VIEWS_SPEF_DIR)]/SS.spef $level -corner slow
+    read_view_parasitics [file normalize $::env(VIEWS_SPEF_DIR)]/FF.spef $level -corner fast
 
     set ::clock_tree_built 1
     set here [pwd]

@@ -2,11 +2,15 @@
 # ============================================================================
 # damage_model.py : timing view with a shifted, a fast and a lost arc
 # ============================================================================
+#
+# damage_model.py LATE DAMAGED_LATE [EARLY DAMAGED_EARLY]: the late view
+# gets the three faults below, the early view one of its own.
 
 import re
 import sys
 
 source, target = sys.argv[1:3]
+early_source, early_target = (sys.argv[3:5] + [None, None])[:2]
 text = open(source).read()
 
 
@@ -43,3 +47,12 @@ body = re.sub(r"\s*timing\(\)\s*\{[^{}]*timing_type\s*:\s*hold_rising;.*?\n     
 text = text[:start] + body + text[end:]
 
 open(target, "w").write(text)
+
+# Fault of the early view: one response output leaves 40 ps late, which
+# would hide a hold miss in the slice
+if early_source:
+    source = early_source
+    text = open(source).read()
+    start, end = pin_span("llc_rsp_valid[4]")
+    text = text[:start] + shift(text[start:end], "rising_edge", 40.0) + text[end:]
+    open(early_target, "w").write(text)
