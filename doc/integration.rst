@@ -264,21 +264,24 @@ shift period. The slice must do the same, because their Liberty arcs are
 timed against one core period.
 
 The worst Liberty arcs of each group at the slow and fast corners are
-listed below, from the views of R13 (``scripts/view_figures.py``). They
-count from an ideal edge at the clock pin, so they include the insertion
-delay of section 4.2. A negative setup lets the data arrive that long
-after the clock edge at the pin. Clock to out is read at the group's load.
+listed below, from the views of R13 as ``make views`` writes them at
+commit 0b5bffe (``scripts/view_figures.py``). They count from an ideal
+edge at the clock pin, so they include the insertion delay of section 4.2.
+A negative setup lets the data arrive that long after the clock edge at
+the pin. Clock to out is read at the group's load: the latest from the
+late view, and the earliest from the early view.
 
-================ ======= ============ ============ ===================
-Group            View    Setup (ps)   Hold (ps)    Clock to out (ps)
-================ ======= ============ ============ ===================
-``bank_``        slow    -188.9       419.2        970.0
-``bank_``        fast    -179.1       307.9        571.8
-``llc_``         slow    -178.0       422.2        810.1
-``llc_``         fast    -155.6       309.6        501.7
-``cfg_``         slow    -122.4       443.2        931.5
-``cfg_``         fast    -126.5       271.9        523.2
-================ ======= ============ ============ ===================
+================ ======= ============ ============ ============= =============
+Group            View    Setup (ps)   Hold (ps)    Clock to out  Clock to out
+                                                   late (ps)     early (ps)
+================ ======= ============ ============ ============= =============
+``bank_``        slow    -196.1       435.3        989.3         678.4
+``bank_``        fast    -182.7       318.2        581.6         425.2
+``llc_``         slow    -184.7       436.8        831.1         710.2
+``llc_``         fast    -159.5       318.6        513.7         445.9
+``cfg_``         slow    -122.4       443.2        931.5         666.5
+``cfg_``         fast    -126.5       271.9        523.2         385.8
+================ ======= ============ ============ ============= =============
 
 6. Accuracy of the timing views
 ===============================
@@ -290,47 +293,43 @@ sessions have ideal clock edges at the pins, the sign-off loads, no derates
 and inputs that switch with an ideal edge. An arc may lie 10 ps from flat
 timing. That is 2.2% of the 445 ps bank budget and a third of the 33 ps
 setup uncertainty. ``make timing-model-check-part`` does the same for the
-partition alone. The results for the views of R10P and R13 are listed below.
+partition alone. Both read the late view for the maximum analysis and the
+early view for the minimum analysis. The results for the views of R10P and
+R13, as ``make views`` writes them at commit 0b5bffe, are listed below.
 
 ========= ======= ====== ============ ============ ============ ============ ========
 Level     Corner  Arcs   Setup (ps)   Hold (ps)    Late (ps)    Early (ps)   Result
 ========= ======= ====== ============ ============ ============ ============ ========
-rsc_part  slow    6,808  0.0          0.0          7.0          25.5         fail
-rsc_part  typical 6,808  0.0          0.0          7.7          17.4         fail
-rsc_part  fast    6,808  0.0          0.0          8.3          13.5         fail
-rsc_top   slow    51,475 27.9         19.2         32.2         205.1        fail
-rsc_top   typical 51,475 19.9         14.0         27.3         139.9        fail
-rsc_top   fast    51,475 15.0         10.4         23.6         103.6        fail
+rsc_part  slow    6,808  0.0          0.0          7.0          0.0          pass
+rsc_part  typical 6,808  0.0          0.0          7.7          0.0          pass
+rsc_part  fast    6,808  0.0          0.0          8.3          0.0          pass
+rsc_top   slow    51,475 0.0          0.0          5.4          0.0          pass
+rsc_top   typical 51,475 0.0          0.0          6.6          0.0          pass
+rsc_top   fast    51,475 0.0          0.0          7.3          0.0          pass
 ========= ======= ====== ============ ============ ============ ============ ========
 
 Each column gives the largest difference of the view from flat timing, in
-the direction that is optimistic for the slice. The views have three known
-limits:
+the direction that is optimistic for the slice. Input setup and hold agree
+with flat timing within 0.1 ps at both levels. The clock-to-output arcs of
+both views lie up to 8.3 ps below flat timing, most on the ``scan_out``
+ports, whose drivers see a large load: the view takes the output's load
+table from the first arc of its driver, while flat timing uses the arc
+that the path takes. That is optimistic for setup in the late view and
+pessimistic for hold in the early view. The views have two further limits:
 
-* A Liberty arc has one clock-to-output value, the late one. The early
-  arrival of an output is later in the view than in the layout, because
-  the kit's pin capacitances have a range and the early arrival takes its
-  low end along the clock tree and the data path, so hold at the receiving
-  end is optimistic by that much. The partition's gap is largest on the
-  ``bank_cmd_wdata`` outputs. At the top, outputs that registers far apart
-  drive through shared logic have the largest gaps, up to 205.1 ps at the slow corner on
-  ``cfg_awready`` and ``cfg_wready``.
-* The checks are scalars written at an ideal input edge. At the top, a
-  partition's checks keep that edge at its own pins, while in the layout
-  they see the slew of the top's wiring. This moves the top's input arcs
-  and late clock-to-output arcs by up to 32.2 ps at the slow corner, most on the scan ports and
-  on ``scan_en``, whose nets fan out to every partition.
+* The checks are scalars written at an ideal input edge, and the
+  clock-to-output tables count from an ideal edge at the clock pin. A slice
+  that drives the pins with a slower edge than the checks assume sees a
+  difference that the check above does not measure (section 12).
 * The resets have a setup arc, the recovery at the first synchronizer
   stage, and no hold arc. They may be released at any time, so the slice
   may leave them untimed.
 
-The check fails at both levels, so the views are not held to the 10 ps
-tolerance. Until they are, the slice must time the block's ports with
-margins of at least the optimistic figures of the table at each corner:
-hold against the early clock-to-output and the input hold arcs, and setup
-against the input setup and late clock-to-output arcs. Flat timing of the
-block with the delivered netlists and SPEF is exact and can replace the
-views where the margins do not fit.
+Both levels pass, so the slice can time the block's ports from the views
+with no margin beyond its own: hold against the early view's clock-to-output
+and the input hold arcs, and setup against the input setup and the late
+view's clock-to-output. Flat timing of the block with the delivered
+netlists and SPEF gives the same arcs within the figures above.
 
 7. Resets
 =========
