@@ -64,10 +64,12 @@ env VIEWS_LEVEL=$(1) VIEWS_CORNER=$(2) VIEWS_TARGET=$(3) VIEWS_OUT=$(VIEWS_WORK)
 endef
 
 # $(call views_early,level,corner)
-# The early view of one corner, from the late view and the arrivals at the
-# outputs that the view's session wrote
+# The late view's timing groups in a fixed order, then the early view of
+# the corner, from the late view and the arrivals at the outputs that the
+# view's session wrote
 define views_early
-$(VIEWS_PYTHON) $(VIEWS_ROOT)/flow/views/early_view.py --late $(VIEWS_WORK)/$(1)/$(1)_$(2).lib \
+$(VIEWS_PYTHON) $(VIEWS_ROOT)/flow/views/order_timing.py $(VIEWS_WORK)/$(1)/$(1)_$(2).lib
+	$(VIEWS_PYTHON) $(VIEWS_ROOT)/flow/views/early_view.py --late $(VIEWS_WORK)/$(1)/$(1)_$(2).lib \
 	    --arrivals $(VIEWS_WORK)/logs/$(1)_$(2)_arrivals.txt --library $(1)_early \
 	    --out $(VIEWS_WORK)/$(1)/$(1)_$(2)_early.lib
 endef
