@@ -50,6 +50,11 @@ R12   rsc_top  8fccae3 sign-off (ECO)  +39.4      0           +3.1      0       
 R13   rsc_top  b928a8a sign-off (ECO)  +39.4      0           +3.2      0        0     2,605.2      r12_hold_round
 RL1P  rsc_part 6a3b569 release         +1.4       0           +5.2      0        0     4,857.6      r12_hold_round
 RL1T  rsc_top  6a3b569 release         +39.4      0           +3.2      0        0     2,605.2      r12_hold_round
+V1    both     0b5bffe views           --         --          --        --       --    --           r14_timing_views
+V2    both     31cfd48 sign-off, views --         --          --        --       --    --           r14_timing_views
+RL2P  rsc_part 31cfd48 release         +1.4       0           +5.2      0        0     4,857.6      r14_timing_views
+RL3P  rsc_part 110dbb8 release         +1.4       0           +5.2      0        0     4,857.6      r14_timing_views
+RL3T  rsc_top  110dbb8 release         +39.4      0           +3.2      0        0     2,605.2      r14_timing_views
 ===== ======== ======= =============== ========== =========== ========= ======== ===== ============ ====================
 
 The grid of the top was sized on run R07A's placement (r07_top_power_grid).
@@ -62,3 +67,8 @@ Run R10 is a sign-off that was stopped before DRC and the mutants had
 ended; its other checks ran in full.
 Runs RL1P and RL1T are ``signoff run --release`` of release 1.0 on the
 databases of R10P and R13; both gave SIGNOFF PASS.
+Runs V1 and V2 write the views of release 1.1 from the same databases; V2
+is make signoff's part after the ECO stages, in the build that make
+signoff made from a clean checkout of 3566b8d. Runs RL2P, RL3P and RL3T
+are ``signoff run --release`` of release 1.1; RL2T, at 31cfd48, was
+stopped when V2 found the order of the top views' timing groups unstable.

@@ -12,21 +12,22 @@ It is implemented in ASAP7 with OpenROAD-flow-scripts at 900 MHz.
 
 ![rsc_top after routing, run R13](runs/rsc_top_routed_r13.png)
 
-This is **release 1.0** (doc/release_notes.rst). **Both levels are signed
-off**: `rsc_part` in run R10P and `rsc_top` in run R13, each with SIGNOFF
-PASS and its figures recorded in runs/signoff.csv, and `signoff run
---release` passes at both levels on the same databases. `make signoff`
-from a clean checkout rebuilt both levels to the same netlists and views
-and passed every sign-off and project check. The RTL is frozen
-(specification, section 14). The project's own checks pass on R13: flat
-timing across the hierarchy in both modes at both corners, the clock-tree,
-SLVT, outline, scan shift and abstract checks. One item is open in
-`signoff/pending`: the Liberty views of both levels differ from flat
-timing by more than the 10 ps tolerance of the timing-model check (early
-clock-to-output up to 25.5 ps at the partition and 205.1 ps at the top, at
-SS), so the slice must time the block's ports with the margins given in
-the integration datasheet, section 6. The hand-off views are under
-`views/` and are described in doc/integration.rst.
+This is **release 1.1** (doc/release_notes.rst): release 1.0's databases
+with new timing views. **Both levels are signed off**: `rsc_part` in run
+R10P and `rsc_top` in run R13, each with SIGNOFF PASS and its figures
+recorded in runs/signoff.csv, and `signoff run --release` passes at both
+levels at commit 110dbb8 (runs RL3P and RL3T). `make signoff` from a
+clean checkout of 3566b8d rebuilt both levels to the same netlists, and
+its steps after the ECO stages ran again at 31cfd48 with the new views
+(run V2), where both levels gave SIGNOFF PASS and every project check
+passed. The RTL
+is frozen (specification, section 14). The project's own checks pass on
+R13: flat timing across the hierarchy in both modes at both corners, the
+clock-tree, SLVT, outline, scan shift and abstract checks, and the
+timing-model check, which holds the Liberty views of both levels within
+10 ps of flat timing. No item is open in `signoff/pending` or
+`tb/pending`. The hand-off views are under `views/` and are described in
+doc/integration.rst.
 
 ## Targets and results
 
@@ -71,11 +72,9 @@ b928a8a.
 | Clock balance across levels, SS / FF | within 55.6 ps | partitions 18.4 / 16.5 ps apart, top -3.7 / -10.1 ps, clk_cfg -23.2 / -44.8 ps | R13, `scripts/clock_tree.tcl` |
 | Scan shift, every chain | pass | rsc_part 12 chains, rsc_top 104 chains (47,687 flops), pass | R10P, R13, `make scan-shift-part scan-shift-top` |
 | Abstract against GDS | pass | pass at both levels | R10P, R13, `make abstract-check` |
-| Timing views against flat timing | within 10 ps | 25.5 ps (rsc_part), 205.1 ps (rsc_top), early clock-to-output at SS | R10P, R13, `make timing-model-check` (open) |
-| Sign-off, rsc_part | SIGNOFF PASS | SIGNOFF PASS, and with --release | R10P |
-| Sign-off, rsc_top | SIGNOFF PASS | SIGNOFF PASS, and with --release | R13 |
-
-The open item stands in `signoff/pending` with its figure and cause.
+| Timing views against flat timing, SS / TT / FF | within 10 ps | rsc_part 7.0 / 7.7 / 8.3 ps, rsc_top 5.4 / 6.6 / 7.3 ps (late clock-to-output; inputs within 0.1 ps) | R10P, R13, views of 0b5bffe, `make timing-model-check-part timing-model-check` |
+| Sign-off, rsc_part | SIGNOFF PASS | SIGNOFF PASS, and with --release | R10P, RL3P |
+| Sign-off, rsc_top | SIGNOFF PASS | SIGNOFF PASS, and with --release | R13, RL3T |
 
 ## Tools
 
@@ -96,16 +95,17 @@ lock,design,bench` and coverage at both levels, the mutant check, the
 partition flow through global placement with its CI gate and floorplan
 check, and `signoff run --early` on both levels.
 
-`make signoff` takes about four hours on 8 threads. It builds the
+`make signoff` took 5.5 hours on 8 threads from a clean checkout of
+3566b8d; the views of release 1.1 and their checks add about an hour. It builds the
 partition to GDS, repairs its last slew and port misses by the ECO stage on
 the routed database (`make part-eco`), writes the partition's views for the
 top, one corner per session, builds the top to GDS with its two ECO rounds
 (`make top-eco`: repair, then hold on the repaired database's own
 extraction), writes the hand-off views of both levels (`make views`), and
 runs `signoff run` at both levels, the flat timing and clock-tree scripts
-across the hierarchy, the SLVT and outline checks and the scan shift
-simulation of every chain. `make abstract-check` and `make
-timing-model-check` hold the views to the layout.
+across the hierarchy, the SLVT and outline checks, the abstract and
+timing-model checks, which hold the views to the layout, and the scan
+shift simulation of every chain.
 
 ## Layout of the repository
 
