@@ -418,16 +418,16 @@ simulation checks the length and polarity of every chain. The six
 flip-flops of the reset synchronizers with an asynchronous set or clear
 are on no chain.
 
-============== ========== ====================================
-Chains         Flops      Output
-============== ========== ====================================
-12p to 12p+8   475 each   Inverted
-12p+9 to 12p+11 474 each  True
-96             145        Inverted
-97, 98         314 each   True
-99 to 102      313 each   Inverted
-103            86         True
-============== ========== ====================================
+================ ========== ====================================
+Chains           Flops      Output
+================ ========== ====================================
+12p to 12p+8     475 each   Inverted
+12p+9 to 12p+11  474 each   True
+96               145        Inverted
+97, 98           314 each   True
+99 to 102        313 each   Inverted
+103              86         True
+================ ========== ====================================
 
 9. Supply
 =========
