@@ -8,7 +8,8 @@ The step's results depend on that file (config.mk), so a changed setting or
 hook reruns the flow from the first step that reads it. Settings go to the
 first step of the stages that variables.yaml lists for them; a hook goes to
 the step that sources it. The level's own settings that the flow does not
-know go to synthesis when named SYNTH_*, else to the floorplan; any other
+know go to synthesis when named SYNTH_*, to the clock tree when named
+CTS_*, else to the floorplan; any other
 variable (the platform's, the command line's) counts only through the flow
 settings that it feeds.
 """
@@ -92,7 +93,11 @@ def step_of(name, stages):
         return HOOK_STEPS[hook.group(1)]
     if name in STEP_HOOKS:
         return STEP_HOOKS[name]
-    default = ["synth"] if name.startswith("SYNTH_") else ["floorplan"]
+    default = ["floorplan"]
+    if name.startswith("SYNTH_"):
+        default = ["synth"]
+    elif name.startswith("CTS_"):
+        default = ["cts"]
     known = [stage for stage in stages.get(name, default) if stage in STAGE_STEPS]
     if "All stages" in stages.get(name, []):
         known = ["synth"]
