@@ -106,6 +106,18 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # (run R08), so the clusters are kept smaller.
 export CTS_CLUSTER_DIAMETER = 25
 export CTS_CLUSTER_SIZE     = 16
+
+# TOP_TREE = stock is release 1.1's tree, whose leaf buffers the builder
+# chose as BUFx24. With TOP_TREE = early it builds from BUFx4 to BUFx12f, as
+# the partition does with PART_TREE = early.
+TOP_TREE ?= stock
+ifeq ($(TOP_TREE),early)
+CLOCK_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+                  -buf_list {$(CLOCK_BUFFERS)} -root_buf BUFx12f_ASAP7_75t_L \
+                  -sink_clustering_size $(CTS_CLUSTER_SIZE) \
+                  -sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER)
+endif
 export PRE_CTS_TCL            = $(TOP_DIR)/pre_cts.tcl
 export POST_CTS_TCL           = $(TOP_DIR)/post_cts.tcl
 
