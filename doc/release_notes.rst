@@ -90,8 +90,11 @@ controller of one eDRAM LLC slice, to slice integration. The block holds
 eight hardened partitions ``rsc_part`` in one row and the top logic at the
 east end, 932.256 x 130.140 um in ASAP7, closed at 900 MHz. It has
 285,230 placed cells, 32,743 in each partition and 23,286 at the top, and
-40 SRAM macros, five in each partition. The RTL is the frozen RTL of the
-specification, section 14, with no change since the freeze.
+40 SRAM macros, five in each partition. The RTL is the RTL frozen in the
+specification, section 14, with the three changes after the freeze that
+section 14.2 lists: the channel repeater beside ``u_part3``, the core clock
+entry on the north edge and the walker's 1x refresh while its class word
+is missing.
 
 1.0.2 Sign-off state
 --------------------
