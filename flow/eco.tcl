@@ -10,8 +10,13 @@ source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_BASE)/6_final.odb
 
+# With ECO_SDC_AFTER_SPEF the constraints are read after the extraction, as
+# sign-off reads them, so that the port budgets count from the mean clock
+# arrival on the extracted wires.
 set ::clock_tree_built 1
-read_sdc $::env(ECO_SDC_FILE)
+if {![env_var_exists_and_non_empty ECO_SDC_AFTER_SPEF]} {
+    read_sdc $::env(ECO_SDC_FILE)
+}
 # Each corner of the session gets sign-off's extraction at that corner
 set spef_names {slow SS typ TT fast FF}
 foreach corner $::env(CORNERS) {
@@ -19,6 +24,9 @@ foreach corner $::env(CORNERS) {
         utl::error FLW 94 "no extraction is known for corner $corner"
     }
     read_spef -corner $corner $::env(ECO_PARASITICS)/[dict get $spef_names $corner].spef
+}
+if {[env_var_exists_and_non_empty ECO_SDC_AFTER_SPEF]} {
+    read_sdc $::env(ECO_SDC_FILE)
 }
 
 # ECO_ROUND is repair (the default) or hold. A hold round comes after a

@@ -66,7 +66,8 @@ part-eco-stage:
 	for attempt in 1 2 3; do \
 	    $(PART_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco_$$attempt \
 	        ECO_BASE=$(PART_RESULTS) ECO_SDC_FILE=$(FLOW_ROOT)/constraints/rsc_part.sdc \
-	        ECO_PARASITICS=$(FLOW_ROOT)/build/signoff-base/rsc_part/parasitics ECO_REROUTE=$(PART_ECO)/reroute.txt && \
+	        ECO_PARASITICS=$(FLOW_ROOT)/build/signoff-base/rsc_part/parasitics ECO_REROUTE=$(PART_ECO)/reroute.txt \
+	        ECO_SDC_AFTER_SPEF=$(if $(filter early,$(PART_TREE)),1) && \
 	    $(PART_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_route.tcl RUN_LOG_NAME_STEM=6_0_eco_route_$$attempt \
 	        ECO_REROUTE=$(PART_ECO)/reroute.txt && break; \
 	    test -f $(PART_ECO)/reroute.txt && test $$(wc -l < $(PART_ECO)/reroute.txt) -eq $$attempt -a $$attempt -lt 3 || exit 1; \

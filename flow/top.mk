@@ -151,7 +151,8 @@ define top_eco_round
 	for attempt in 1 2 3; do \
 	    $(TOP_ORFS) NUM_CORES=8 FLOW_VARIANT=$(1) $(4) run RUN_SCRIPT=$(TOP_ROOT)/flow/eco.tcl \
 	        RUN_LOG_NAME_STEM=6_0_eco_$$attempt ECO_BASE=$(2) ECO_SDC_FILE=$(TOP_ROOT)/constraints/rsc_top.sdc \
-	        ECO_PARASITICS=$(3) ECO_REROUTE=$(TOP_WORK)/results/asap7/rsc_top/$(1)/reroute.txt && \
+	        ECO_PARASITICS=$(3) ECO_REROUTE=$(TOP_WORK)/results/asap7/rsc_top/$(1)/reroute.txt \
+	        ECO_SDC_AFTER_SPEF=$(if $(filter early,$(TOP_TREE)),1) && \
 	    $(TOP_ORFS) NUM_CORES=8 FLOW_VARIANT=$(1) run RUN_SCRIPT=$(TOP_ROOT)/flow/eco_route.tcl \
 	        RUN_LOG_NAME_STEM=6_0_eco_route_$$attempt ECO_REROUTE=$(TOP_WORK)/results/asap7/rsc_top/$(1)/reroute.txt && break; \
 	    test -f $(TOP_WORK)/results/asap7/rsc_top/$(1)/reroute.txt && \

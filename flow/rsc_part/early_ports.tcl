@@ -5,10 +5,10 @@
 # Every input port may change 30 ps before the mean clock edge, and the
 # registers behind the bank_, llc_ and ctl_ inputs sit behind clock gates
 # whose subtrees are three buffers deep, so each such input needed two hold
-# delay cells. Their setup side has over 500 ps of slack. A clock gate that
-# feeds only input port registers therefore takes its clock from the net
-# after the tree's root buffer, and its subtree is cut to one level of leaf
-# buffers. Sourced by post_cts.tcl before the repair.
+# delay cells. Their inputs have over 100 ps of setup slack at SS. A clock
+# gate that feeds only input port registers therefore takes its clock from
+# a buffer on the net after the tree's root buffer, and its subtree is cut
+# to one level of leaf buffers. Sourced by post_cts.tcl before the repair.
 set block [ord::get_db_block]
 
 proc net_driver {net} {
@@ -82,6 +82,9 @@ set moved 0
 set removed 0
 set registers 0
 set candidates {}
+set band_gates [dict create]
+set core [$block getCoreArea]
+set core_middle [expr {([$core yMin] + [$core yMax]) / 2}]
 foreach gate [$block getInsts] {
     if {![string match ICG* [[$gate getMaster] getName]]} {
         continue
@@ -145,7 +148,7 @@ foreach gate [$block getInsts] {
 
     lappend candidates {*}$buffers
 
-    # Gate clock from the net after the root buffer
+    # Net after the root buffer
     set net [[$gate findITerm CLK] getNet]
     set root_net $net
     for {set depth 0} {$depth < 16} {incr depth} {
@@ -156,14 +159,43 @@ foreach gate [$block getInsts] {
         set root_net $net
         set net [[$driver findITerm A] getNet]
     }
-    set clock_input [$gate findITerm CLK]
-    if {$root_net ne [$clock_input getNet]} {
+    lassign [$gate getLocation] gate_x gate_y
+    set band [expr {$gate_y > $core_middle ? "north" : "south"}]
+    dict lappend band_gates $band $gate
+    incr registers $flops
+}
+
+# ----------------------------------------------------------------------------
+# Band buffers
+# ----------------------------------------------------------------------------
+
+# The root net runs up to 95 um to the gates in the north and south bands,
+# which left their clock pins at 80 to 142 ps of slew (TT). Each band's
+# gates therefore share one BUFx12f at their centroid, fed from the root net.
+set band_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+dict for {band gates} $band_gates {
+    set x 0
+    set y 0
+    foreach gate $gates {
+        lassign [$gate getLocation] gate_x gate_y
+        incr x $gate_x
+        incr y $gate_y
+    }
+    set name clock_port_$band
+    set buffer [odb::dbInst_create $block $band_master $name]
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $root_net
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation [expr {$x / [llength $gates]}] [expr {$y / [llength $gates]}]
+    $buffer setPlacementStatus PLACED
+    foreach gate $gates {
+        set clock_input [$gate findITerm CLK]
         lappend candidates [net_driver [$clock_input getNet]]
         $clock_input disconnect
-        $clock_input connect $root_net
+        $clock_input connect $net
         incr moved
     }
-    incr registers $flops
 }
 
 # ----------------------------------------------------------------------------
@@ -217,4 +249,4 @@ while {$changed} {
     }
     set candidates $kept
 }
-utl::info FLW 34 "Input port registers: $registers behind $moved clock gates moved to the root net, $removed clock buffers removed"
+utl::info FLW 34 "Input port registers: $registers behind $moved clock gates on the band buffers, $removed clock buffers removed"

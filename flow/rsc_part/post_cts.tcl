@@ -60,6 +60,13 @@ foreach entry $::sram_clock_pins {
         }
     }
     $pin connect [[$best findITerm Y] getNet]
+
+    # An SRAM clock pin loads a leaf as much as about 40 register clock
+    # pins, which a leaf smaller than BUFx12f drives beyond the 60 ps
+    # clock slew limit at TT.
+    if {[regexp {^BUFx(4|8)_(ASAP7_75t_\w+)$} [[$best getMaster] getName] -> drive suffix]} {
+        $best swapMaster [[ord::get_db] findMaster BUFx12f_$suffix]
+    }
     utl::info FLW 32 [format "%s clock on %s, %.1f um away" $name [$best getName] \
         [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
 }
@@ -257,6 +264,11 @@ utl::info FLW 33 "Scan order: [llength $chain_heads] chains, $hops_before hops a
 
 # The SDC is read again once the tree exists, so that at_mean_arrival
 # counts the port budgets from the registers' mean clock arrival.
+# With the early port registers the mean moves, and the reference register
+# of the budgets is picked on the tree's wires.
+if {[env_var_exists_and_non_empty CTS_EARLY_PORTS_TCL]} {
+    estimate_parasitics -placement
+}
 set ::clock_tree_built 1
 read_sdc $::env(PART_SDC_FILE)
 estimate_parasitics -placement
