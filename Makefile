@@ -131,6 +131,7 @@ ci-flow:
 	$(MAKE) check-selftest
 	$(MAKE) abstract-selftest
 	$(MAKE) timing-model-selftest
+	$(MAKE) instance-count-selftest
 	$(MAKE) part-check
 	$(MAKE) -j1 part-early > build/part-early.log 2>&1 & early=$$!; \
 	$(MAKE) -j1 top-early; top=$$?; \

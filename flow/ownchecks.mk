@@ -143,3 +143,76 @@ own-checks-selftest:
 	$(call own_expect,clock_skewed,ps from the partitions,\
 	    env $(OWN_SMALL) FLAT_TOP_OUT=$(OWN_FLAT)/rsc_top_skewed $(OWN_STA) $(OWN_ROOT)/scripts/clock_tree.tcl,fail)
 	@echo "own-checks-selftest: PASS"
+
+# ----------------------------------------------------------------------------
+# Instance count
+# ----------------------------------------------------------------------------
+
+INSTANCE_WORK     ?= $(OWN_ROOT)/build/instance_count
+INSTANCE_PART_ODB ?= $(OWN_ROOT)/build/rsc_part/results/asap7/rsc_part/eco/6_final.odb
+INSTANCE_TOP_ODB  ?= $(OWN_ROOT)/build/rsc_top/results/asap7/rsc_top/eco/6_final.odb
+INSTANCE_COUNT     = timeout $(OWN_TIMEOUT) openroad -no_init -no_splash -exit -python \
+                     $(OWN_ROOT)/scripts/count_instances.py
+INSTANCE_CASES     = $(OWN_ROOT)/tests/cases/count_instances
+INSTANCE_SELFTEST  = $(INSTANCE_WORK)/selftest
+INSTANCE_EXPECTED  = sequential:4 clock:6 hold:2 repeater:6 logic:5 macro:1 tap:2 fill:3
+
+.PHONY: instance-count instance-count-selftest
+
+# $(call instance_session,level,database)
+# OpenROAD aborts on a damaged database before the script can report it,
+# so a session without its PASS line is a failure.
+define instance_session
+log=$(INSTANCE_WORK)/$(1).log; \
+$(INSTANCE_COUNT) --odb $(2) --level $(1) --out $(INSTANCE_WORK)/$(1).json > $$log 2>&1; result=$$?; \
+cat $$log; \
+if [ $$result -ne 0 ] || ! grep -q "^PASS  instance-count $(1)\$$" $$log; then \
+    status=1; grep -q '^FAIL' $$log || echo "FAIL  instance-count $(1): session ended with exit $$result, see $$log"; fi
+endef
+
+instance-count:
+	@mkdir -p $(INSTANCE_WORK)
+	@status=0; \
+	$(call instance_session,rsc_part,$(INSTANCE_PART_ODB)); \
+	$(call instance_session,rsc_top,$(INSTANCE_TOP_ODB)); \
+	exit $$status
+
+# $(call instance_expect,name,expected text,database,fail or pass)
+define instance_expect
+	@$(INSTANCE_COUNT) --odb $(3) --level $(1) --out $(INSTANCE_SELFTEST)/$(1).json \
+	    > $(INSTANCE_SELFTEST)/$(1).log 2>&1; result=$$?; \
+	if [ "$(4)" = fail ] && [ $$result -eq 0 ]; then \
+	    echo "instance-count-selftest: $(1) passed, expected a failure"; exit 1; fi; \
+	if [ "$(4)" = pass ] && [ $$result -ne 0 ]; then \
+	    echo "instance-count-selftest: $(1) failed, expected a pass"; exit 1; fi; \
+	grep -q -- "$(2)" $(INSTANCE_SELFTEST)/$(1).log || \
+	    { echo "instance-count-selftest: $(1) without '$(2)'"; exit 1; }; \
+	echo "instance-count-selftest: $(1) $(if $(filter pass,$(4)),passes,fails) with '$(2)'"
+
+endef
+
+# Test databases are written from the DEF cases on the installed platform
+# LEFs, so the self-test needs no flow run.
+instance-count-selftest:
+	@mkdir -p $(INSTANCE_SELFTEST)
+	@for name in good bad empty; do \
+	    env FLOW_HOME=$(FLOW_HOME) CASE_DEF=$(INSTANCE_CASES)/$$name.def CASE_ODB=$(INSTANCE_SELFTEST)/$$name.odb \
+	        openroad -no_init -no_splash -exit $(INSTANCE_CASES)/write_case.tcl \
+	        > $(INSTANCE_SELFTEST)/write_$$name.log 2>&1 || \
+	        { echo "instance-count-selftest: no $$name database, see $(INSTANCE_SELFTEST)/write_$$name.log"; exit 1; }; \
+	done
+	$(call instance_expect,good,PASS  instance-count good,$(INSTANCE_SELFTEST)/good.odb,pass)
+	@for expected in $(INSTANCE_EXPECTED) total:24; do \
+	    grep -Eq "^$${expected%:*} +$${expected#*:} " $(INSTANCE_SELFTEST)/good.log || \
+	        { echo "instance-count-selftest: good without $${expected%:*} $${expected#*:}"; exit 1; }; \
+	done
+	@python3 -c 'import json, sys; kinds = json.load(open(sys.argv[1]))["kinds"]; \
+	    sys.exit(any(kinds[pair.split(":")[0]]["instances"] != int(pair.split(":")[1]) for pair in sys.argv[2:]))' \
+	    $(INSTANCE_SELFTEST)/good.json $(INSTANCE_EXPECTED) || \
+	    { echo "instance-count-selftest: good.json differs from $(INSTANCE_EXPECTED)"; exit 1; }
+	@echo "instance-count-selftest: good counts $(INSTANCE_EXPECTED) total:24 in its table and JSON"
+	$(call instance_expect,unknown,FAIL  instance-count unknown: master MYSTERYx1_ASAP7_75t_R matches no rule,$(INSTANCE_SELFTEST)/bad.odb,fail)
+	$(call instance_expect,empty,FAIL  instance-count empty: no instances in,$(INSTANCE_SELFTEST)/empty.odb,fail)
+	$(call instance_expect,missing,FAIL  instance-count missing: no database,$(INSTANCE_SELFTEST)/missing.odb,fail)
+	$(call instance_expect,unreadable,FAIL  instance-count unreadable: cannot read .*not an OpenDB database,$(INSTANCE_CASES)/good.def,fail)
+	@echo "PASS  instance-count-selftest"
