@@ -419,3 +419,99 @@ which leaves 0.860 at the 64 us interval but 0.79 at the shortest interval,
 a case that the requirements do not set. The segment delay chains and the
 partition tree use the same LVT buffers and scale alike between corners,
 and shift at 10 ns leaves wide margins on the 5 ns scan port budget.
+
+5. Review of the clock tree of release 1.2
+==========================================
+
+The partition's clock tree for release 1.2 (``PART_TREE = early``) builds
+from BUFx4 to BUFx12f instead of the tree builder's own BUFx24, and clocks
+the registers behind the ``bank_rd_data``, ``llc_req_`` and ``ctl_req_``
+inputs from a point near the root of the tree ("Friarbird-RSC floorplan,
+clock and power", section 6). The top's segment trees take the same
+buffers (``TOP_TREE = early``). The change was reviewed by reading the
+scripts, the plan and the sign-off rules, with figures timed on the
+clock-tree and global-route databases of the first build of the change.
+That build had started before the review and was stopped on its finding
+D1. The top tree was not reviewed, because no top database of it existed.
+
+The findings are listed below. Severity is serious when the case breaks
+sign-off, a port budget or the function, and moderate otherwise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 28 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - Each SRAM clock pin joins the nearest ungated leaf net. Its 25 fF
+       loads a leaf as much as about 40 register clock pins, and the new
+       leaves are BUFx8 with 20 registers. At TT on global-route
+       parasitics 32 register clock pins on four SRAM leaves exceed the
+       60 ps clock slew limit, the worst at 68.1 ps.
+     - serious
+     - A leaf that takes an SRAM clock is made BUFx12f
+       (``post_cts.tcl``). On the clock-tree database the worst register
+       clock pin then reads 46.6 ps at TT on placement parasitics.
+     - ``signoff`` clock check of the partition
+   * - D2
+     - After the gates move, the constraints are read before the wires
+       are estimated, so the budgets' reference register sits 8.1 ps
+       (SS) and 4.2 ps (FF) after the mean, and hold repair of the inputs
+       closes against it. The ECO reads its constraints before the
+       extraction, which puts the reference 12 to 14 ps off the mean.
+     - moderate
+     - ``post_cts.tcl`` estimates the wires before reading the
+       constraints, and the ECO reads them after the extraction
+       (``ECO_SDC_AFTER_SPEF``), as sign-off does.
+     - ``signoff`` hold at FF
+   * - D3
+     - The offset entry's patterns ``u_dmd/ingress*`` and ``u_regs/req_*``
+       also match ``u_dmd/ingress_valid`` and ``u_regs/req_valid``, which
+       stay at the mean, and the entry does not say that chains 0, 1 and 9
+       end on early registers, so ``scan_out[0]``, ``[1]`` and ``[9]``
+       start from them.
+     - moderate
+     - The entry names the data registers only and its reason names the
+       three scan outputs.
+     - ``signoff`` clock check of the partition, count of offset registers
+   * - D4
+     - The six moved gates hung on the root net, which runs up to 93.5 um
+       to the gates in the north and south bands without a repeater. Their
+       clock pins saw 80 to 142 ps of slew at TT, and the gating setup
+       check of ``ctl_req_valid`` fell from 86.3 to 19.6 ps at SS.
+     - moderate
+     - The gates of each band share one BUFx12f at their centroid, fed
+       from the root net (``early_ports.tcl``). On the clock-tree database
+       no gate's clock pin reads over 40 ps at SS or TT.
+     - ``signoff`` gating setup at SS
+   * - D5
+     - The written reasons claimed over 400 and over 500 ps of setup slack
+       on the moved registers' inputs. The worst is 125 ps (``ingress``)
+       at SS.
+     - moderate
+     - The reasons give over 100 ps.
+     - reading of the entry against ``signoff`` setup
+   * - D6
+     - The offset entry in the partition's sign-off configuration would
+       apply to release 1.1's tree, whose port registers stand within
+       15 ps of the mean.
+     - moderate
+     - The entry is committed with the change that makes the early tree
+       the default.
+     - ``make signoff`` from a clean checkout
+
+The following cases were also worked through and held. The inputs of the
+moved registers keep at least 125 ps of setup slack at SS, and the
+partition's views give the top 55 to 65 ps more setup time at their
+inputs. The paths that leave the early registers keep their hold at FF on
+global-route parasitics (``rd_data`` to ``llc_rsp_data`` +21.2 ps, to the
+patrol capture +14.5 ps, ``ingress`` to the queue +9.3 ps), and gain in
+setup. Scan hops keep 10.2 ps of hold at FF, and shift at 10 ns has wide
+margins. The top's clock balance and the partition's budgets both count
+from the mean over all registers, so they agree. ``early_ports.tcl``
+picked exactly the six gates and 788 registers and left no clock net
+without a driver or a load.
