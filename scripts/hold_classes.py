@@ -34,7 +34,7 @@ def parse(block):
         delay, time, point = float(row.group(1)), float(row.group(2)), row.group(3)
         if point.endswith("/CLK") or point.endswith("/clk"):
             launch_clock = time
-        if re.match(r"^hold\d+/Y$", point):
+        if re.search(r"(^|/)hold\d+/Y$", point):
             buffer_delay += delay
             buffers += 1
     capture_clock = None

@@ -16,9 +16,10 @@ if {[env_var_exists_and_non_empty HOLD_SPEF]} {
     estimate_parasitics -placement
 }
 
-# Hold buffers are named hold<N> by repair_timing
+# Hold buffers are named hold<N> by repair_timing, inside the module of
+# their load
 proc hold_buffer {inst} {
-    return [regexp {^hold\d+$} [$inst getName]]
+    return [regexp {(^|/)hold\d+$} [$inst getName]]
 }
 
 set block [ord::get_db_block]

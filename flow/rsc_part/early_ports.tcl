@@ -148,7 +148,8 @@ foreach gate [$block getInsts] {
 
     lappend candidates {*}$buffers
 
-    # Net after the root buffer
+    # Net after the root buffer, or with CTS_EARLY_PORTS_FROM = port the
+    # clock port's own net
     set net [[$gate findITerm CLK] getNet]
     set root_net $net
     for {set depth 0} {$depth < 16} {incr depth} {
@@ -158,6 +159,9 @@ foreach gate [$block getInsts] {
         }
         set root_net $net
         set net [[$driver findITerm A] getNet]
+    }
+    if {[env_var_exists_and_non_empty CTS_EARLY_PORTS_FROM] && $::env(CTS_EARLY_PORTS_FROM) eq "port"} {
+        set root_net $net
     }
     lassign [$gate getLocation] gate_x gate_y
     set band [expr {$gate_y > $core_middle ? "north" : "south"}]

@@ -42,6 +42,7 @@ proc ungated_leaves {block root} {
     return $leaves
 }
 
+set sram_buffers 0
 foreach entry $::sram_clock_pins {
     lassign $entry name root
     set sram [$block findInst $name]
@@ -59,13 +60,23 @@ foreach entry $::sram_clock_pins {
             set best_distance $distance
         }
     }
-    $pin connect [[$best findITerm Y] getNet]
 
     # An SRAM clock pin loads a leaf as much as about 40 register clock
-    # pins, which a leaf smaller than BUFx12f drives beyond the 60 ps
-    # clock slew limit at TT.
-    if {[regexp {^BUFx(4|8)_(ASAP7_75t_\w+)$} [[$best getMaster] getName] -> drive suffix]} {
-        $best swapMaster [[ord::get_db] findMaster BUFx12f_$suffix]
+    # pins. With CTS_SRAM_CLOCK_BUFFER the SRAM gets a buffer of its own
+    # beside its pin, fed from the leaf's input net, so that it is clocked
+    # with the leaf's registers and its leaf keeps its slew.
+    if {[env_var_exists_and_non_empty CTS_SRAM_CLOCK_BUFFER]} {
+        set master [[ord::get_db] findMaster $::env(CTS_SRAM_CLOCK_BUFFER)]
+        set buffer [odb::dbInst_create $block $master clock_sram_[incr sram_buffers]]
+        set net [odb::dbNet_create $block [$buffer getName]_net]
+        $net setSigType CLOCK
+        [$buffer findITerm A] connect [[$best findITerm A] getNet]
+        [$buffer findITerm Y] connect $net
+        $pin connect $net
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+    } else {
+        $pin connect [[$best findITerm Y] getNet]
     }
     utl::info FLW 32 [format "%s clock on %s, %.1f um away" $name [$best getName] \
         [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
