@@ -504,8 +504,8 @@ sign-off, a port budget or the function, and moderate otherwise.
        the default.
      - ``make signoff`` from a clean checkout
 
-The following cases were also worked through and held. The inputs of the
-moved registers keep at least 125 ps of setup slack at SS, and the
+The following cases of the first review were also worked through and
+held. The inputs of the moved registers keep at least 125 ps of setup slack at SS, and the
 partition's views give the top 55 to 65 ps more setup time at their
 inputs. The paths that leave the early registers keep their hold at FF on
 global-route parasitics (``rd_data`` to ``llc_rsp_data`` +21.2 ps, to the
@@ -515,3 +515,59 @@ margins. The top's clock balance and the partition's budgets both count
 from the mean over all registers, so they agree. ``early_ports.tcl``
 picked exactly the six gates and 788 registers and left no clock net
 without a driver or a load.
+
+After these fixes the band buffers took 15 to 30 ps of the early offset
+back, and the SRAMs on upsized leaves were clocked 30 to 40 ps after the
+registers that write them, so that 396 SRAM inputs took hold buffers at
+global routing. The band buffers were then fed from the clock port's net
+and each SRAM clock pin got a BUFx12f of its own beside its leaf buffer
+(commit b054de8). That change was reviewed by reading as well, on its
+clock-tree and global-route databases:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 28 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The port net now drives the root buffer and both band buffers, one
+       of them 112 um from the pin, through the BUFx2 that the
+       partition's constraints put on ``clk_core``: 29 fF and 254 ps of
+       slew at SS, and 54.6 ps more latency at the root buffer's input.
+       That latency is common to every register, but port paths get no
+       reconvergence credit for it, so its 5% derate costs each about
+       4 ps at SS. ``llc_rpt_valid`` to ``u_class/sweep_word[21]`` fell
+       from +3.1 to -0.5 ps at SS on the clock-tree database (+6.5 ps
+       after repair at global routing).
+     - moderate
+     - Open. One BUFx12f at the ``clk_core`` pin as the port net's only
+       load, feeding the root buffer and the band buffers.
+     - ``signoff`` setup at SS on the ``llc_`` and ``bank_`` inputs
+   * - E2
+     - The early gates' clock no longer passes the root buffer, so the
+       gating setup of ``ctl_req_valid`` at ``u_regs/_1569_/ENA`` fell
+       from 60.4 to 6.1 ps at SS on the clock-tree database (24.9 ps at
+       global routing).
+     - moderate
+     - Open. With E1's buffer, the enable's gate placed beside the
+       clock gate or upsized.
+     - ``signoff`` gating setup at SS
+   * - E3
+     - The offset entry said the early registers are 35 to 60 ps before
+       the mean and fed after the root. They are 48.7 ps (FF) to 76.8 ps
+       (SS) before it on average and up to 70.3 and 106.3 ps, fed from
+       the port net.
+     - moderate
+     - The entry's comment and reason give the measured figures.
+     - reading of the entry against ``signoff`` clocks and setup
+
+The following cases of the second review held. The 1,766 port
+registers outside the offset entry stand within 55.6 ps of the mean, the
+entry's six patterns match the 788 early registers and nothing else, the
+port net's 254 ps of slew is under the BUFx12f input limit of 320 ps, the
+SRAM inputs keep 9.3 ps of hold at FF and 135.2 ps of setup at SS, and
+the SRAM buffers' clock slew is under 20 ps at TT.
