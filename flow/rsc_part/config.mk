@@ -86,10 +86,12 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
                   -buf_list {$(CLOCK_BUFFERS)} -root_buf BUFx12f_ASAP7_75t_L \
                   -sink_clustering_size 20 -sink_clustering_max_diameter 40
 export CTS_EARLY_PORTS_TCL = $(PART_DIR)/early_ports.tcl
-# The early gates' band buffers are fed from the clock port's net, and each
-# SRAM clock pin gets a BUFx12f of its own beside its leaf buffer
-export CTS_EARLY_PORTS_FROM  = port
-export CTS_SRAM_CLOCK_BUFFER = BUFx12f_ASAP7_75t_L
+# The early gates' band buffers are fed from the clock input buffer's net,
+# ahead of the tree's root, and each SRAM clock pin gets a BUFx12f of its
+# own beside its leaf buffer
+export CTS_CLOCK_INPUT_BUFFER = BUFx12f_ASAP7_75t_L
+export CTS_EARLY_PORTS_FROM   = port
+export CTS_SRAM_CLOCK_BUFFER  = BUFx12f_ASAP7_75t_L
 endif
 
 $(eval $(step_inputs))

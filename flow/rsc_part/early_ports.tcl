@@ -149,12 +149,13 @@ foreach gate [$block getInsts] {
     lappend candidates {*}$buffers
 
     # Net after the root buffer, or with CTS_EARLY_PORTS_FROM = port the
-    # clock port's own net
+    # clock port's own net or the clock input buffer's
     set net [[$gate findITerm CLK] getNet]
     set root_net $net
     for {set depth 0} {$depth < 16} {incr depth} {
         set driver [net_driver $net]
-        if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
+        if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]
+            || [$driver getName] eq "clock_input"} {
             break
         }
         set root_net $net

@@ -3,6 +3,36 @@
 # ============================================================================
 
 # ----------------------------------------------------------------------------
+# Clock input buffer
+# ----------------------------------------------------------------------------
+
+# With CTS_CLOCK_INPUT_BUFFER the clock port drives one buffer beside the
+# pin, which drives the tree. The constraints drive clk_core through a
+# BUFx2, and with the early port gates' band buffers on the port's net that
+# BUFx2 drove three buffers over 112 um, 55 ps of latency at SS that every
+# port path pays the 5% derate on without reconvergence credit.
+set block [ord::get_db_block]
+if {[env_var_exists_and_non_empty CTS_CLOCK_INPUT_BUFFER]} {
+    set port [$block findBTerm clk_core]
+    set port_net [$port getNet]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CTS_CLOCK_INPUT_BUFFER)] clock_input]
+    set net [odb::dbNet_create $block clock_input_net]
+    $net setSigType CLOCK
+    foreach iterm [$port_net getITerms] {
+        $iterm disconnect
+        $iterm connect $net
+    }
+    [$buffer findITerm A] connect $port_net
+    [$buffer findITerm Y] connect $net
+    set box [$port getBBox]
+    set core [$block getCoreArea]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - 2000)}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - 2000)}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+}
+
+# ----------------------------------------------------------------------------
 # SRAM clocks
 # ----------------------------------------------------------------------------
 
