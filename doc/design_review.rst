@@ -544,8 +544,10 @@ clock-tree and global-route databases:
        from +3.1 to -0.5 ps at SS on the clock-tree database (+6.5 ps
        after repair at global routing).
      - moderate
-     - Open. One BUFx12f at the ``clk_core`` pin as the port net's only
-       load, feeding the root buffer and the band buffers.
+     - One BUFx12f at the ``clk_core`` pin as the port net's only load,
+       feeding the root buffer and the band buffers (commit b7ad103). On
+       the clock-tree database the mean fell from 331.0 to 265.8 ps at SS
+       and the worst setup slack rose from -0.5 to +3.9 ps.
      - ``signoff`` setup at SS on the ``llc_`` and ``bank_`` inputs
    * - E2
      - The early gates' clock no longer passes the root buffer, so the
