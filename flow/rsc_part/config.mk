@@ -92,6 +92,12 @@ export CTS_EARLY_PORTS_TCL = $(PART_DIR)/early_ports.tcl
 export CTS_CLOCK_INPUT_BUFFER = BUFx12f_ASAP7_75t_L
 export CTS_EARLY_PORTS_FROM   = port
 export CTS_SRAM_CLOCK_BUFFER  = BUFx12f_ASAP7_75t_L
+# Flat timing of release 1.1 at FF read no partition pin's hold more than
+# 1.9 ps worse than the partition alone, over 70,856 internal pins below
+# 60 ps (scripts/hold_margin.py, run R15 section 6), so the hold margin
+# inside the partition is 2 ps instead of 10. Flat timing of the rebuilt
+# block must confirm it.
+export HOLD_SLACK_MARGIN = 2
 endif
 
 $(eval $(step_inputs))

@@ -1,0 +1,251 @@
+.. ============================================================================
+.. r15_recovery.rst : hold-buffer and clock power recovery
+.. ============================================================================
+
+==========================================
+R15 Hold-buffer and clock power recovery
+==========================================
+
+Release 1.1 carries about 20,000 hold buffers and spends a third of its
+workload power outside the macros on the clock network. This record counts
+release 1.1 by kind, finds where each class of hold buffer comes from, and
+follows the partition's clock tree through the runs that change it. The
+release 1.1 databases were rebuilt from commit 3178921 for the count,
+because the build folders of the earlier sessions were gone.
+
+=====  ========  =========================================================
+Run    Level     What it is
+=====  ========  =========================================================
+B11P   rsc_part  ``make part-eco`` at commit 3178921 (release 1.1), in a
+                 clean clone; the same figures as R10P
+B11T   rsc_top   ``make top-eco`` after B11P in the same clone
+X0-X8  rsc_part  Clock-tree step alone on B11P's placement, with the
+                 settings of the table in section 3
+R15A   rsc_part  ``make part-eco PART_TREE=early`` at commit d82d1be:
+                 clock tree of X6; routed, ECO stopped
+R15B   rsc_part  ``make part-eco PART_TREE=early`` at commit b054de8:
+                 clock tree of X8; stopped in detailed routing
+R15C   rsc_part  ``make part-eco PART_TREE=early`` at commit b7ad103:
+                 clock tree of X9
+=====  ========  =========================================================
+
+1. Release 1.1 by kind
+======================
+
+``make instance-count`` (``scripts/count_instances.py``) counts each
+instance of a database once. Hold buffers are the resizer's ``hold<N>``
+cells and every HB delay cell, repeaters are the port buffers and the
+resizer's and the ECO's repair buffers, and clock cells are the clock
+gates and every buffer and inverter on a clock net, the tree builder's
+dummy loads included. B11P gives the table below, and its cell area
+(4,857.6 um2 without the macros) equals R10P's.
+
+============ ========== ===========
+Kind         Instances  Area (um2)
+============ ========== ===========
+Sequential   5,697      2,076.6
+Clock        1,184      389.6
+Hold         2,422      242.8
+Repeater     3,017      249.8
+Logic        20,423     1,898.8
+Macro        5          1,795.7
+Total        32,748     6,653.3
+Tap          1,470      42.9
+Fill         39,037     4,241.4
+============ ========== ===========
+
+The database after the clock tree holds 2,274 hold buffers, the one after
+global routing 2,418, and the ECO adds 4.
+
+B11T counts as below; its cell area without the partitions (2,605.2 um2)
+equals R13's. Its hold repair put in 480 buffers at the clock tree, 197 at
+global routing, 12 in the ECO's repair round and 53 in its hold round.
+
+============ ========== ===========
+Kind         Instances  Area (um2)
+============ ========== ===========
+Sequential   2,117      771.7
+Clock        550        165.4
+Hold         742        68.1
+Repeater     14,427     1,138.2
+Logic        5,450      461.7
+Partitions   8          95,083.1
+Total        23,294     97,688.2
+Tap          9,041      263.6
+Fill         83,025     18,517.5
+============ ========== ===========
+
+Over the block release 1.1 holds 20,118 hold buffers (8 x 2,422 + 742), of
+which 19,376 are in the partitions. The 20,029 of the earlier records
+counts the buffers that each repair reported inserting. The clock cells are 49 clock gates,
+746 tree buffers and 389 dummy loads. The tree builder chose BUFx24 for
+every buffer of the partition's tree: 748 of them for 5,697 registers,
+three levels below each clock gate.
+
+2. Where the hold buffers come from
+===================================
+
+``scripts/hold_paths.tcl`` reports the min path through the first buffer
+of every chain of hold buffers, and ``scripts/hold_classes.py`` groups
+the paths by their start and end. On B11P's ECO database, with sign-off's
+extraction at FF, the classes are as follows. A buffer shared by several
+paths counts in each, and the need is the delay that the path lacks
+without its hold buffers, on average.
+
+====================== ====== ======== =========
+Class                  Paths  Buffers  Need (ps)
+====================== ====== ======== =========
+Input ``bank_``        580    1,139    41.3
+Register to SRAM       487    675      2.5
+Register to register   366    368      -4.5
+Input ``llc_``         204    365      28.1
+Input ``ctl_``         61     61       17.4
+Input ``scan_``        7      7        4.0
+Other                  3      3
+====================== ====== ======== =========
+
+The input classes are the port registers behind the ``bank_rd_data``,
+``llc_req_`` and ``ctl_`` inputs. Every input may change 30 ps before the
+partition's mean clock edge (floorplan document, section 7), the
+reference register of that mean is clocked early, with the 5% early
+derate on its whole insertion, and the port register late. Nine of the
+twenty ``bank_`` paths that ``hold_classes.py`` lists show the picture:
+
+========================= ========= ========= ====== ====== ========
+Endpoint                  Launch    Capture   Hold   Slack  Need
+========================= ========= ========= ====== ====== ========
+``g_bank[0]`` rd_data[0]  169.9     199.4     -5.2   22.5   48.8
+``g_bank[0]`` rd_data[22] 169.9     198.6     -5.5   23.4   48.1
+``g_bank[0]`` rd_data[49] 169.9     196.9     -5.3   25.4   45.6
+``g_bank[1]`` rd_data[0]  169.9     194.3     -5.1   22.8   45.0
+``g_bank[1]`` rd_data[49] 169.9     190.5     -5.8   32.4   39.9
+``g_bank[2]`` rd_data[0]  169.9     201.3     -5.0   17.5   51.9
+``g_bank[2]`` rd_data[49] 169.9     196.8     -5.5   24.4   46.5
+``g_bank[3]`` rd_data[0]  169.9     192.1     -5.4   27.3   42.2
+``g_bank[3]`` rd_data[49] 169.9     190.0     -6.1   34.1   38.7
+========================= ========= ========= ====== ====== ========
+
+(Times in ps at FF: launch is the early clock arrival at the budget's
+reference register, capture the late arrival at the port register; the
+full listing of 20 paths per class is the output of ``hold_classes.py``.)
+The capture registers sit behind clock gates whose subtrees are three
+BUFx24 deep, 20 to 30 ps after the reference, and each such input takes
+two HB4xp67 cells. The ``llc_req_`` inputs into ``u_dmd/ingress`` are the
+same case; the ``llc_rpt_`` inputs need nothing at the routed extraction
+(need -12 ps) and were repaired on the placement estimate. The ``ctl_``
+inputs have one cell each.
+
+The SRAM class comes from the macros' clocks: each SRAM clock pin hangs on
+a leaf of the ungated register tree, which the tree builder delays to
+match the gated branches, and the SRAM clock arrives about 45 ps after the
+registers that write it (``u_class/dirty_data`` launched at 160 ps,
+``gen_bank[0]`` captured at 207 ps), against a hold time of 50 ps. The
+register-to-register class is mostly scan hops between leaves, repaired
+on the placement estimate and 4.5 ps clear of the need at the routed
+extraction on average.
+
+Release 1.1's sign-off power analysis of the partition (29.58 mW, the
+figure recorded for R10P) puts 4.23 of its 9.33 mW outside the macros on
+the clock network, 3.21 mW on the registers and 1.89 mW on the logic.
+
+3. Clock tree at the clock-tree stage
+=====================================
+
+Each run below is the clock-tree step with its repair, from B11P's
+placement. Hold buffers and clock cells are counted in the resulting
+database; latency is the mean register clock arrival with placement
+parasitics; clock power is OpenROAD's estimate at FF with an activity of
+0.1 on data, for comparison between the runs only.
+
+==== ================================================= ====== ===== ============= ======
+Run  Tree                                              Hold   Clock Mean FF / SS  Clock
+                                                                    (ps)          (mW)
+==== ================================================= ====== ===== ============= ======
+X0   Release 1.1 (builder's choice, BUFx24)            2,274  1,184 181.1 / 310.2 16.4
+X1   BUFx4, BUFx8, BUFx12f; clusters of 20 in 40 um    2,171  1,061 161.1 / 288.9 10.1
+X4   X1, input port gates on the root net              1,572  1,029 166.9 / 297.2 10.0
+X6   X4, band buffers, SRAM leaves upsized             1,570  1,031 162.2 / 291.2 10.0
+X7   X6, a BUFx12f of its own for each SRAM            1,442  1,036 --            --
+X8   X7, band buffers fed from the clock port's net    1,540  1,036 177.3 / 331.0 10.0
+X9   X8, a clock input buffer at the pin               1,269  1,037 159.1 / 265.8 10.0
+==== ================================================= ====== ===== ============= ======
+
+X2, with BUFx16f as the largest buffer and clusters of 30 in 50 um, ended
+its hold repair unable to reach the margin (RSZ-0064) and is left out. In
+X4 the 788 registers behind the six clock gates of the ``bank_rd_data``,
+``llc_req_`` and ``ctl_req_`` inputs stood 41 ps (FF) and 67 ps (SS)
+before the mean. The review of X4 (design review, section 5) found the
+SRAM leaves over the clock slew limit and the gates' clock pins at the end
+of an unrepeated 95 um root net, which X6 fixes. X6 gave back most of the
+offset: the band buffer and the collapsed subtree's leaves took 29 and
+32 ps at FF, and the SRAMs on their upsized leaves were clocked later than
+before. X7 and X8 answer both, but in X8 the constraints' BUFx2 on
+``clk_core`` drives three buffers over 112 um, which raises the mean by
+40 ps at SS (design review, finding E1). X9 puts one BUFx12f at the pin:
+its early registers stand up to 71 ps (FF) and 108 ps (SS) before the mean.
+
+In X9 the hold need moves from the inputs to the paths that the early
+registers launch. Its classes on the clock-tree database (placement
+parasitics, FF):
+
+====================== ====== ======== =========
+Class                  Paths  Buffers  Need (ps)
+====================== ====== ======== =========
+Input ``bank_``        497    502      -2.6
+Register to register   486    741      29.8
+Input ``llc_``         102    113      -10.3
+Register to SRAM       84     94       1.5
+Input ``ctl_``         16     16       16.2
+Other                  6      6
+====================== ====== ======== =========
+
+An input and the path behind its register share the register's clock
+edge, so moving the edge trades one need for the other: the ``bank_``
+inputs now lack nothing on average but keep one cell each for the 10 ps
+margin, and the ``rd_data`` and ``ingress`` registers' own paths to the
+response, patrol capture and queue registers take the cells that the
+inputs gave up.
+
+4. Run R15A
+===========
+
+R15A is X6's tree routed. Global routing added 90 hold buffers, and the
+routed database counts 1,660 hold buffers and 1,031 clock cells
+(226.4 um2) against B11P's 2,422 and 1,184 (389.6 um2). Its hold classes
+at global routing (placement-based extraction, FF):
+
+====================== ====== ======== =========
+Class                  Paths  Buffers  Need (ps)
+====================== ====== ======== =========
+Input ``bank_``        580    724      24.9
+Register to SRAM       315    396      -2.3
+Register to register   345    364      4.6
+Input ``llc_``         204    235      22.1
+Input ``ctl_``         16     16       23.1
+Other                  11     11
+====================== ====== ======== =========
+
+Sign-off's power check of the routed database before the ECO (``signoff
+run --only power -D stage=base``) gives 27.66 mW against release 1.1's
+29.58 mW:
+
+============== ========= =========
+Part           Release   R15A
+               1.1 (mW)  (mW)
+============== ========= =========
+Macros         20.25     20.25
+Clock network  4.23      2.34
+Registers      3.21      3.20
+Logic          1.89      1.86
+============== ========= =========
+
+The ECO stage of R15A was stopped in its detailed routing to give the
+cores to R15B, so R15A has no sign-off.
+
+5. Runs R15B and R15C
+=====================
+
+R15B, the tree of X8, was stopped in its detailed routing when X9 showed
+the clock input buffer's effect. At global routing it counted 1,607 hold
+buffers and 1,036 clock cells. R15C is X9's tree, built with ``make
+part-eco PART_TREE=early`` at commit b7ad103.
