@@ -55,6 +55,11 @@ V2    both     31cfd48 sign-off, views --         --          --        --      
 RL2P  rsc_part 31cfd48 release         +1.4       0           +5.2      0        0     4,857.6      r14_timing_views
 RL3P  rsc_part 110dbb8 release         +1.4       0           +5.2      0        0     4,857.6      r14_timing_views
 RL3T  rsc_top  110dbb8 release         +39.4      0           +3.2      0        0     2,605.2      r14_timing_views
+B11P  rsc_part 3178921 ECO (rebuild)   --         --          --        --       --    4,857.6      r15_recovery
+B11T  rsc_top  3178921 ECO (rebuild)   --         --          --        --       --    2,605.2      r15_recovery
+X0-10 rsc_part --      clock tree      --         --          --        --       --    --           r15_recovery
+R15A  rsc_part d82d1be detailed route  --         --          --        --       --    4,613.2      r15_recovery
+R15B  rsc_part b054de8 global route    --         --          --        --       --    4,608.5      r15_recovery
 ===== ======== ======= =============== ========== =========== ========= ======== ===== ============ ====================
 
 The grid of the top was sized on run R07A's placement (r07_top_power_grid).
@@ -67,6 +72,11 @@ Run R10 is a sign-off that was stopped before DRC and the mutants had
 ended; its other checks ran in full.
 Runs RL1P and RL1T are ``signoff run --release`` of release 1.0 on the
 databases of R10P and R13; both gave SIGNOFF PASS.
+Runs B11P and B11T rebuild release 1.1 for its instance count, with no
+sign-off run of their own; their areas equal R10P's and R13's. Runs X0 to
+X10 are the clock-tree step alone, with the hold buffers and latencies in
+their record, and R15A and R15B were stopped before sign-off; their area
+is that of the last database they wrote.
 Runs V1 and V2 write the views of release 1.1 from the same databases; V2
 is make signoff's part after the ECO stages, in the build that make
 signoff made from a clean checkout of 3566b8d. Runs RL2P, RL3P and RL3T

@@ -168,6 +168,7 @@ X6   X4, band buffers, SRAM leaves upsized             1,570  1,031 162.2 / 291.
 X7   X6, a BUFx12f of its own for each SRAM            1,442  1,036 --            --
 X8   X7, band buffers fed from the clock port's net    1,540  1,036 177.3 / 331.0 10.0
 X9   X8, a clock input buffer at the pin               1,269  1,037 159.1 / 265.8 10.0
+X10  X9, hold margin 2 ps (section 6)                  855    1,037 --            --
 ==== ================================================= ====== ===== ============= ======
 
 X2, with BUFx16f as the largest buffer and clusters of 30 in 50 um, ended
@@ -249,3 +250,40 @@ R15B, the tree of X8, was stopped in its detailed routing when X9 showed
 the clock input buffer's effect. At global routing it counted 1,607 hold
 buffers and 1,036 clock cells. R15C is X9's tree, built with ``make
 part-eco PART_TREE=early`` at commit b7ad103.
+
+6. Hold margins from flat timing
+================================
+
+``scripts/hold_compare.tcl`` writes the worst hold slack of every data pin
+inside the partitions, once in flat timing of the strip (as
+``flat_timing.tcl`` times it, func mode) and once in the partition's own
+timing on its sign-off netlist and extraction; ``scripts/hold_margin.py``
+compares the two for the pins whose own slack is below 60 ps, and fails on
+an unparsed line or a flat pin that the partition lacks (both shown on
+damaged copies of the files). On B11P and B11T at FF, with sign-off's
+extraction of both databases:
+
+======================= ====== ======== ========= ========
+Pins                    Count  Worst    1st pct   Median
+======================= ====== ======== ========= ========
+Internal                70,856 -1.9     -1.8      0.0
+``bank_rd_data`` inputs 4,528  +1.9     +2.6      +14.7
+``llc_req_`` inputs     1,344  0.0      +2.5      +11.6
+``llc_rpt_`` inputs     224    +0.9     +0.9      +9.6
+Scan chain heads        96     -27.5    -27.5     -9.4
+======================= ====== ======== ========= ========
+
+(ps, flat minus own; a negative figure is worse in flat timing.) No
+internal pin reads more than 1.9 ps worse in flat timing than in the
+partition alone, so the partition's hold margin of 10 ps is derived down
+to 2 ps in the variant (``PART_TREE = early``). The ``bank_`` and ``llc_``
+input registers read at least as well in flat timing as alone, but with
+no more than 1.9 ps to spare at the worst pin, so their input hold budget
+of -30 ps stays. The scan chain heads lose up to 27.5 ps in flat timing;
+their budget of 0 is closed by the top's hold round, as in release 1.1.
+The slow corner was not compared. The margin must be confirmed by flat
+timing of the rebuilt block.
+
+The top's 742 hold buffers in B11T fall into three classes at FF: 514
+register-to-register paths with 629 buffers (need -2.5 ps on average at
+the extraction), 67 scan inputs with 73 and 65 ``cfg_`` inputs with 79.

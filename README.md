@@ -25,9 +25,22 @@ is frozen (specification, section 14). The project's own checks pass on
 R13: flat timing across the hierarchy in both modes at both corners, the
 clock-tree, SLVT, outline, scan shift and abstract checks, and the
 timing-model check, which holds the Liberty views of both levels within
-10 ps of flat timing. No item is open in `signoff/pending` or
-`tb/pending`. The hand-off views are under `views/` and are described in
-doc/integration.rst.
+10 ps of flat timing. The hand-off views are under `views/` and are
+described in doc/integration.rst.
+
+Release 1.2 is being built to recover hold buffers and clock power
+(runs/r15_recovery.rst). Release 1.1 carries 20,118 hold buffers and
+81.2 mW of workload power outside the macros, against targets of 10,000
+and 73.1 mW; both stand in `signoff/pending`. The partition's new clock
+tree is the flow variant `PART_TREE=early`: clock buffers from BUFx4 to
+BUFx12f instead of BUFx24, the input port registers clocked ahead of the
+tree's root, and a hold margin of 2 ps derived from flat timing. On the
+release 1.1 netlist it gives 901 hold buffers at global routing (run X10)
+against 2,418 (run B11P), and sign-off's power check of its first routed
+build put the partition's clock network at 2.34 mW against 4.23 mW (run
+R15A). The top's tree takes the same buffers with `TOP_TREE=early`. The
+default build stays release 1.1's until both levels pass sign-off on the
+new trees.
 
 ## Targets and results
 
@@ -86,8 +99,9 @@ the distribution's packages and run outside CI.
 
 ## Build and test
 
-    make ci          # what continuous integration runs (.ci/run)
-    make signoff     # both levels to GDS, sign-off at each level, own checks
+    make ci              # what continuous integration runs (.ci/run)
+    make signoff         # both levels to GDS, sign-off at each level, own checks
+    make instance-count  # instances of both levels' ECO databases by kind
 
 `make ci` runs the reference-model tests, the four-state Icarus check, the
 project checks against their bad cases, `signoff run --only
