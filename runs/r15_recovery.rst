@@ -26,7 +26,9 @@ R15A   rsc_part  ``make part-eco PART_TREE=early`` at commit d82d1be:
 R15B   rsc_part  ``make part-eco PART_TREE=early`` at commit b054de8:
                  clock tree of X8; stopped in detailed routing
 R15C   rsc_part  ``make part-eco PART_TREE=early`` at commit b7ad103:
-                 clock tree of X9
+                 clock tree of X9; ECO; sign-off
+R15D   rsc_part  ``make part-eco PART_TREE=early`` at commit 7333885:
+                 clock tree of X10; stopped in detailed routing
 =====  ========  =========================================================
 
 1. Release 1.1 by kind
@@ -249,7 +251,44 @@ cores to R15B, so R15A has no sign-off.
 R15B, the tree of X8, was stopped in its detailed routing when X9 showed
 the clock input buffer's effect. At global routing it counted 1,607 hold
 buffers and 1,036 clock cells. R15C is X9's tree, built with ``make
-part-eco PART_TREE=early`` at commit b7ad103.
+part-eco PART_TREE=early`` at commit b7ad103, with the 10 ps hold margin
+of release 1.1. Its ECO database counts 1,362 hold buffers (B11P 2,422),
+1,037 clock cells and 4,588.3 um2 of cells without the macros (4,857.6).
+
+``signoff run signoff/rsc_part.toml`` on R15C, with a ``[[timing.offset]]``
+entry for the 788 early registers in a copy of the configuration that was
+not committed, gave SIGNOFF FAIL on three checks and passed the other 27:
+
+* ``clocks`` could not run: the entry's pattern ``u_dmd/ingress[[]*``
+  matches no register, and ``?`` and an escaped bracket do not either,
+  while ``g_bank*u_bank/rd_data*`` does. Only ``*`` serves, so the entry
+  must name ``u_dmd/ingress*``, which also exempts ``u_dmd/ingress_valid``
+  at the mean. The port-register skew of R15C is therefore unjudged.
+* ``rebuilt``: the committed views are release 1.1's.
+* ``record``: cell area 4,588.3 against 4,857.6 um2 and power 27.69 against
+  29.59 mW, the figures that the variant sets out to move.
+
+======================================= ============ ============
+Item                                    R10P         R15C
+======================================= ============ ============
+Setup, func, SS / TT / FF (ps)          +1.4 / -- /  +1.6 / +131
+                                        --           / +197
+Hold, func, SS / TT / FF (ps)           -- / -- /    +19 / +16 /
+                                        +5.2         +7.2
+Power, workload (mW)                    29.58        27.69
+Clock network (mW)                      4.23         2.37
+Registers / logic (mW)                  3.21 / 1.89  3.20 / 1.86
+Static drop                             0.244%       0.244%
+DRC, LVS, equivalence, bench, mutants   pass         pass
+======================================= ============ ============
+
+Outside its macros R15C takes 7.44 mW against 9.33 mW. Eight such
+partitions and release 1.1's top (6.56 mW) give 66.1 mW against the
+target of 73.1 mW, an estimate until the top is rebuilt on them.
+
+R15D is X10's tree (hold margin 2 ps) at commit 7333885. It counted 900
+hold buffers at global routing and was stopped in detailed routing when
+the session's time ran out.
 
 6. Hold margins from flat timing
 ================================
@@ -287,3 +326,19 @@ timing of the rebuilt block.
 The top's 742 hold buffers in B11T fall into three classes at FF: 514
 register-to-register paths with 629 buffers (need -2.5 ps on average at
 the extraction), 67 scan inputs with 73 and 65 ``cfg_`` inputs with 79.
+
+7. Open
+=======
+
+* The top has not been rebuilt on the new partition or with
+  ``TOP_TREE = early``, so neither block target is measured yet. With
+  R15D's count (900) in each partition and release 1.1's top (742), the
+  block would hold about 7,950 hold buffers.
+* The 2 ps margin rests on release 1.1's flat timing at FF; flat timing of
+  the rebuilt block must confirm it, and the slow corner was not compared.
+* The offset entry needs patterns with ``*`` only (section 5) and the
+  partition's clock check has not been judged on the new tree.
+* Design review findings E2 (gating setup of ``ctl_req_valid``) and the
+  top tree's review are open.
+* R15C's figures come from a sign-off run whose verdict is FAIL on the
+  three checks above; no variant database is signed off.
