@@ -35,7 +35,7 @@ and 73.1 mW; both stand in `signoff/pending`. The partition's new clock
 tree is the flow variant `PART_TREE=early`: clock buffers from BUFx4 to
 BUFx12f instead of BUFx24, the input port registers clocked ahead of the
 tree's root, and a hold margin of 2 ps derived from flat timing. On the
-release 1.1 netlist it gives 901 hold buffers at global routing (runs X10 and R15D)
+release 1.1 netlist it gives 900 hold buffers at global routing (run R15D)
 against 2,418 (run B11P), and sign-off's power check of its first routed
 build put the partition's clock network at 2.34 mW against 4.23 mW (run
 R15A). The top's tree takes the same buffers with `TOP_TREE=early`. The
