@@ -338,7 +338,20 @@ foreach domain $domain_names {
             odb::dbInst_destroy $tie
             odb::dbNet_destroy $tie_net
         }
-        lassign [[lindex $members end] getLocation] x y
+        # The buffer stands at the chain's last flop, or with
+        # SCAN_OUT_BUFFER_AT_PORT = 1 at the output pin. A timing view takes
+        # an output's load dependence from its driving cell alone, so a long
+        # wire between the buffer and the pin makes the view's clock-to-
+        # output too early under load; at the pin that wire is inside the
+        # view's arc.
+        if {[info exists ::env(SCAN_OUT_BUFFER_AT_PORT)] && $::env(SCAN_OUT_BUFFER_AT_PORT) == 1} {
+            set pin_box [$out_port getBBox]
+            set core [$block getCoreArea]
+            set x [expr {min(max([$pin_box xMin], [$core xMin]), [$core xMax] - 2000)}]
+            set y [expr {min(max([$pin_box yMin], [$core yMin]), [$core yMax] - 2000)}]
+        } else {
+            lassign [[lindex $members end] getLocation] x y
+        }
         $buffer setLocation $x $y
         $buffer setPlacementStatus PLACED
 

@@ -98,6 +98,10 @@ export CTS_SRAM_CLOCK_BUFFER  = BUFx12f_ASAP7_75t_L
 # inside the partition is 2 ps instead of 10. Flat timing of the rebuilt
 # block must confirm it.
 export HOLD_SLACK_MARGIN = 2
+# The view of run R15D read scan_out[11] 10.7 ps earlier than flat timing
+# at FF under the 4 fF port load, over the timing-model check's 10 ps: its
+# buffer stood at the chain's last flop, about 52 um of wire from the pin.
+export SCAN_OUT_BUFFER_AT_PORT = 1
 endif
 
 $(eval $(step_inputs))
