@@ -555,8 +555,9 @@ clock-tree and global-route databases:
        from 60.4 to 6.1 ps at SS on the clock-tree database (24.9 ps at
        global routing).
      - moderate
-     - Open. With E1's buffer, the enable's gate placed beside the
-       clock gate or upsized.
+     - None needed. With E1's buffer and the repair after routing, the
+       gating setup reads +17.8 ps at SS in the sign-off of run R15D
+       (``llc_req_valid`` at ``u_dmd/_3942_/ENA`` +17.1 ps).
      - ``signoff`` gating setup at SS
    * - E3
      - The offset entry said the early registers are 35 to 60 ps before
@@ -573,3 +574,58 @@ entry's six patterns match the 788 early registers and nothing else, the
 port net's 254 ps of slew is under the BUFx12f input limit of 320 ps, the
 SRAM inputs keep 9.3 ps of hold at FF and 135.2 ps of setup at SS, and
 the SRAM buffers' clock slew is under 20 ps at TT.
+
+6. Review of the top's clock tree of release 1.2
+================================================
+
+The top's variant ``TOP_TREE = early`` changes only the tree builder's
+arguments: the buffer list BUFx4, BUFx8 and BUFx12f with a BUFx12f root
+in place of the builder's own BUFx24, at the same clusters of 16 sinks
+and 25 um. The partition tree along the north channel, the trunk from the
+clock port and the delay chains at the segment roots are the top's own
+buffers (``post_cts.tcl``) and do not change. The change was reviewed by
+reading ``flow/rsc_top/config.mk``, ``pre_cts.tcl`` and ``post_cts.tcl``,
+the flow's clock-tree step and the tree builder's command of run B11T,
+before the variant's first run (T1). Its figures come from that run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 28 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - A north channel's segment holds about 100 registers along a
+       column about 4 um wide and 115 um high, with its root at their
+       middle. The builder may drive an upper level of up to about 57 um
+       of column from a BUFx4, whose edge at TT can come near the 60 ps
+       clock slew limit. With BUFx24 there was no such risk.
+     - moderate
+     - None needed. T1's sign-off clock check passed (22 of 22 items),
+       clock slew included.
+     - ``signoff`` clock check of the top
+   * - F2
+     - The hold round still adds 10 ps of margin and 10 ps more into the
+       partitions, release 1.1's round figures. The partitions' margin
+       was derived from flat timing (section 5); the top's was not.
+     - moderate
+     - Open. Kept as in release 1.1. In T1 the hold round put 739
+       buffers on partition inputs that had positive slack, to fill
+       these 20 ps ("R15 Hold-buffer and clock power recovery", section 9).
+     - flat timing at FF of the rebuilt block
+
+The following cases held by reading. ``CTS_ARGS`` replaces the flow's
+own arguments, and B11T's log shows those as ``-sink_clustering_enable
+-repair_clock_nets -sink_clustering_size 16
+-sink_clustering_max_diameter 25``, which the variant repeats. The
+balance loop of ``post_cts.tcl`` measures every chain's mean in each
+round and reads the partition's register latency from the file that the
+abstract step writes from the routed partition, so a shorter partition
+latency shortens the chains without a figure in the script. That latency
+is sign-off's mean over all the partition's registers, the 788 early
+ones included, which is the same reference that the partition's port
+budgets are timed against. The ``clk_cfg`` and ``clk_ref`` trees take
+the same buffer list and their chains balance to the same target.

@@ -61,7 +61,9 @@ X0-10 rsc_part --      clock tree      --         --          --        --      
 R15A  rsc_part d82d1be detailed route  --         --          --        --       --    4,613.2      r15_recovery
 R15B  rsc_part b054de8 global route    --         --          --        --       --    4,608.5      r15_recovery
 R15C  rsc_part b7ad103 sign-off (ECO)  +1.6       0           +7.2      --       0     4,588.3      r15_recovery
-R15D  rsc_part 7333885 global route    --         --          --        --       --    --           r15_recovery
+R15D  rsc_part 7333885 sign-off (ECO)  +3.3       0           +4.7      0        0     4,547.3      r15_recovery
+R15E  rsc_part a34c405 sign-off (ECO)  +0.5       0           +3.7      0        0     4,555.7      r15_recovery
+T1    rsc_top  7333885 sign-off (ECO)  +39.6      0           +10.2     0        0     2,641.3      r15_recovery
 ===== ======== ======= =============== ========== =========== ========= ======== ===== ============ ====================
 
 The grid of the top was sized on run R07A's placement (r07_top_power_grid).
@@ -77,10 +79,13 @@ databases of R10P and R13; both gave SIGNOFF PASS.
 Runs B11P and B11T rebuild release 1.1 for its instance count, with no
 sign-off run of their own; their areas equal R10P's and R13's. Runs X0 to
 X10 are the clock-tree step alone, with the hold buffers and latencies in
-their record, and R15A, R15B and R15D were stopped before sign-off; the
+their record, and R15A and R15B were stopped before sign-off; the
 area of R15A is that of its routed database and of R15B that at global
 routing. R15C's sign-off failed on its clock check, which could not read
-its offset entry, and on the rebuilt and record checks.
+its offset entry, and on the rebuilt and record checks. R15D, R15E and T1
+failed only the rebuilt and record checks, each with an offset entry in
+an uncommitted copy of the partition's configuration; flat timing of T1
+on R15D missed setup at SS by 4.1 ps.
 Runs V1 and V2 write the views of release 1.1 from the same databases; V2
 is make signoff's part after the ECO stages, in the build that make
 signoff made from a clean checkout of 3566b8d. Runs RL2P, RL3P and RL3T

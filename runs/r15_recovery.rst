@@ -28,7 +28,12 @@ R15B   rsc_part  ``make part-eco PART_TREE=early`` at commit b054de8:
 R15C   rsc_part  ``make part-eco PART_TREE=early`` at commit b7ad103:
                  clock tree of X9; ECO; sign-off
 R15D   rsc_part  ``make part-eco PART_TREE=early`` at commit 7333885:
-                 clock tree of X10; stopped in detailed routing
+                 clock tree of X10, hold margin 2 ps; ECO; sign-off
+R15E   rsc_part  ``make part-eco PART_TREE=early`` at commit a34c405:
+                 R15D with the scan output buffers at their pins; ECO;
+                 sign-off
+T1     rsc_top   ``make top-eco TOP_TREE=early`` on R15D, at commit
+                 7333885; ECO; sign-off; flat timing
 =====  ========  =========================================================
 
 1. Release 1.1 by kind
@@ -287,8 +292,9 @@ partitions and release 1.1's top (6.56 mW) give 66.1 mW against the
 target of 73.1 mW, an estimate until the top is rebuilt on them.
 
 R15D is X10's tree (hold margin 2 ps) at commit 7333885. It counted 900
-hold buffers at global routing and was stopped in detailed routing when
-the session's time ran out.
+hold buffers at global routing. This record first said that it was
+stopped in detailed routing; its build ran on through the ECO stage, and
+section 7 gives its figures.
 
 6. Hold margins from flat timing
 ================================
@@ -327,18 +333,184 @@ The top's 742 hold buffers in B11T fall into three classes at FF: 514
 register-to-register paths with 629 buffers (need -2.5 ps on average at
 the extraction), 67 scan inputs with 73 and 65 ``cfg_`` inputs with 79.
 
-7. Open
-=======
+7. Runs R15D and R15E
+=====================
 
-* The top has not been rebuilt on the new partition or with
-  ``TOP_TREE = early``, so neither block target is measured yet. With
-  R15D's count (900) in each partition and release 1.1's top (742), the
-  block would hold about 7,950 hold buffers.
-* The 2 ps margin rests on release 1.1's flat timing at FF; flat timing of
-  the rebuilt block must confirm it, and the slow corner was not compared.
-* The offset entry needs patterns with ``*`` only (section 5) and the
-  partition's clock check has not been judged on the new tree.
-* Design review findings E2 (gating setup of ``ctl_req_valid``) and the
-  top tree's review are open.
-* R15C's figures come from a sign-off run whose verdict is FAIL on the
-  three checks above; no variant database is signed off.
+R15D ran through its ECO stage at commit 7333885: clock tree of X10 and
+the derived hold margin of 2 ps. R15E is the same at commit a34c405,
+whose only change puts each scan output's buffer at its pin (section 8).
+Both were judged by ``signoff run signoff/rsc_part.toml`` with a
+``[[timing.offset]]`` entry for the 788 early registers in a copy of the
+configuration that is not committed. The entry's six patterns use ``*``
+only: ``g_bank*u_bank/rd_data*``, ``u_dmd/ingress*]*`` (which leaves out
+``u_dmd/ingress_valid``, a register on the main tree), and the four
+``u_regs/req_*`` names. An OpenROAD script that walks each register's
+clock back to a band buffer found that the six patterns match 788
+registers, all behind the band buffers; sign-off's clock check reported
+the same 788 registers as listed.
+
+Both runs gave SIGNOFF FAIL with 28 checks passed and two failed:
+``rebuilt`` (the committed views are release 1.1's) and ``record`` (cell
+area and power moved, the figures that the variant sets out to move).
+The clock check passed: the port-register skew is judged on the new tree
+for the first time.
+
+===================================== ========== ========== ==========
+Item                                  R10P       R15D       R15E
+===================================== ========== ========== ==========
+Setup, func, SS / TT / FF (ps)        +1.4 /     +3.3 /     +0.5 /
+                                      -- / --    +130 /     +132 /
+                                                 +199       +199
+Hold, func, SS / TT / FF (ps)         -- / -- /  +11.3 /    +16.9 /
+                                      +5.2       +10.8 /    +9.9 /
+                                                 +4.7       +3.7
+Clock skew / latency (ps)             --         145 / 266  138 / 265
+Clock slew (ps)                       --         40.5       37.5
+Power, workload (mW)                  29.58      27.67      27.66
+Macros (mW)                           20.25      20.25      20.25
+Clock network (mW)                    4.23       2.37       2.36
+Registers / logic (mW)                3.21 /     3.20 /     3.20 /
+                                      1.89       1.85       1.85
+Static drop                           0.244%     0.244%     0.244%
+Cell area (um2)                       4,857.6    4,547.3    4,555.7
+Hold buffers (make instance-count)    2,422      968        1,052
+Clock cells                           1,184      1,037      1,033
+===================================== ========== ========== ==========
+
+The worst setup path of both is ``llc_rpt_valid`` into
+``u_class/sweep_word`` and ``u_patrol/address``, registers on the main
+tree. Design review finding E2 (gating setup of ``ctl_req_valid`` at
+``u_regs/_1569_/ENA``) reads +17.8 ps at SS in R15D's sign-off, and
+``llc_req_valid`` at ``u_dmd/_3942_/ENA`` +17.1 ps.
+
+R15E holds 84 more hold buffers than R15D (968 added 900 at global
+routing and 68 in the ECO). Outside its macros R15E takes 7.40 mW against
+release 1.1's 9.33 mW.
+
+8. Timing view of the scan outputs
+==================================
+
+``make views-part`` on R15D, then ``make timing-model-check-part``,
+failed at the typical and fast corners: the view read ``scan_out[11]``
+10.1 ps (typical) and 10.7 ps (fast) earlier than flat timing under the
+check's 4 fF port load, over its 10 ps tolerance; the slow corner passed.
+The port's buffer stood beside the chain's last flop at the west edge,
+about 52 um of wire from the pin on the south edge, and a view takes an
+output's load dependence from its driving cell alone. Release 1.1 had
+8.3 ps on the same kind of arc. ``flow/scan_stitch.tcl`` now puts the
+buffer at the pin when ``SCAN_OUT_BUFFER_AT_PORT = 1``, which the
+partition's variant sets (commit a34c405). On R15E the check passed at
+all three corners, the largest late difference being 5.2 ps (fast, on
+``evt_ue_pending``), and ``make abstract-check-part`` passed.
+
+9. Run T1: the top on the new partition
+=======================================
+
+T1 is ``make top-eco TOP_TREE=early`` on R15D, at commit 7333885, its
+tree reviewed beforehand (design review section 6). A second top with
+release 1.1's tree on R15D was started beside it and stopped at detailed
+routing, to free the cores for R15E.
+
+The balance of ``post_cts.tcl`` read a partition latency of 250.3 ps at
+SS (B11T: 240.8 ps) and a target of 572.6 ps (573.9 ps); its delay chains
+are four to seven buffers at the channel segments and 16 and 17 at
+``clk_cfg`` and ``clk_ref``, as in B11T.
+
+============== ========== ==========
+Kind           B11T       T1
+============== ========== ==========
+sequential     2,117      2,117
+clock          550        572
+hold           742        1,821
+repeater       14,427     14,439
+logic          5,450      5,450
+partitions     8          8
+============== ========== ==========
+
+The clock cells take 116.7 um2 against 165.4 um2. The hold buffers rose
+by 1,079. At the clock tree the flow added 506 (B11T 480), at global
+routing 575 (197), and in the ECO's hold round 739 (53). Every endpoint
+of the hold round had positive slack before its first buffer (worst
++0.2 ps); the round filled its margin, 10 ps plus 10 ps more into the
+partitions, on ``bank_rd_data``, ``llc_req_`` and scan inputs of the
+partitions. The partition's input paths now close at their -30 ps budget
+with its 2 ps margin, where release 1.1's kept two hold delay cells each
+and so left the top's margin filled. For ``u_part3/bank_rd_data[146]``
+the fast view's hold requirement at the pin is 84.6 ps against 74.6 ps in
+release 1.1's view, while the top's input data reaches the pin about
+37 ps before the partition's mean register edge at FF on global-route
+parasitics (report of the global-route database, ``-corner fast``).
+
+``signoff run signoff/rsc_top.toml`` on T1 gave SIGNOFF FAIL with 28
+checks passed and three failed: ``rebuilt`` (release 1.1's views),
+``levels`` (the partition's own report, R15D's, says FAIL on its rebuilt
+and record checks) and ``record`` (power 227.21 against 243.23 mW). The
+clock check passed with all 22 items, and DRC, LVS, equivalence, bench,
+gate simulation and mutants passed.
+
+=================================== ============== ==============
+Item                                R13 / B11T     T1
+=================================== ============== ==============
+Setup, func, SS / TT / FF (ps)      +39.4 / -- /   +39.6 / +179.5
+                                    --             / +255.0
+Hold, func, SS / TT / FF (ps)       -- / -- /      +23.3 / +17.1
+                                    +3.2           / +10.2
+Cell area (um2)                     2,605.2        2,641.3
+Power, workload (mW)                243.23         227.21
+Partitions (mW)                     236.67         221.36
+Top clock network (mW)              3.39           2.46
+Top registers / logic (mW)          1.66 / 1.51    1.66 / 1.73
+=================================== ============== ==============
+
+Outside the macros the block takes 65.2 mW: 8 x 7.42 mW in the
+partitions (221.36 mW less 8 x 20.25 mW of SRAMs) and 5.85 mW in the top,
+against release 1.1's 81.2 mW and the target of 73.1 mW. The block holds
+9,565 hold buffers (8 x 968 + 1,821) against 20,118 and the target of
+10,000.
+
+10. Flat timing of T1
+=====================
+
+``make flat-timing`` on T1 and R15D, with sign-off's extraction of both:
+
+============== ============================= =============================
+Mode, corner   Setup WNS / TNS (ps)          Hold WNS (ps)
+============== ============================= =============================
+func, SS       -4.1 / -14.6                  +19.2
+func, FF       +235.8 / 0                    +4.8
+shift, SS      +1,062.8 / 0                  +19.2
+shift, FF      +1,088.2 / 0                  +4.8
+============== ============================= =============================
+
+Hold in flat timing is met at both corners, +4.8 ps at FF and +19.2 ps
+at SS in func, which confirms the partition's 2 ps margin on this build.
+Setup at SS misses by 4.1 ps on five paths from ``llc_rpt_valid[5]`` and
+``llc_rpt_valid[1]`` into ``u_class/sweep_word`` of ``u_part5`` and
+``u_part1``: the same paths have +3.3 ps in R15D alone, so flat timing
+costs them 7.4 ps more than the two 40 ps allowances of the ``llc_``
+budget, which release 1.1 kept within them. These registers are on the
+partition's main tree. Two causes are candidates and neither has been
+timed yet: the 788 early registers move the partition's mean register
+arrival, from which its budgets count, earlier by an estimated 10 ps
+(788 of 5,697 registers, 77 ps early on average at SS); and the top
+balances its registers to the partition from placement estimates. R15E has +0.5 ps on the same class alone, so
+the fix must come from the budget's derivation or from setup margin on
+these inputs, not from the next build's scatter.
+
+11. Open
+========
+
+* Flat timing of the variant build misses setup at SS by 4.1 ps on the
+  ``llc_rpt_valid`` inputs (section 10). The cause is to be timed and the
+  ``llc_`` budget's derivation or the partition's setup margin on those
+  inputs mended; a budget may only be tightened.
+* The top's hold margin at the partitions' inputs (10 ps and 10 ps more,
+  design review finding F2) is release 1.1's round figure. Flat timing
+  of T1 reads hold +4.8 ps at FF over the whole block; the difference
+  between the top's view-based slack and flat slack at the partition
+  pins is to be measured, and the margin derived from it.
+* The block's hold count, 9,565 in the variant build, lies under the
+  target only with R15D's partitions; with R15E's it would be 10,237.
+* The top was not rebuilt on R15E, and no variant build is signed off:
+  the views are release 1.1's and the offset entry is not committed
+  (design review finding D6). The default build stays release 1.1's.

@@ -29,18 +29,23 @@ timing-model check, which holds the Liberty views of both levels within
 described in doc/integration.rst.
 
 Release 1.2 is being built to recover hold buffers and clock power
-(runs/r15_recovery.rst). Release 1.1 carries 20,118 hold buffers and
+("R15 Hold-buffer and clock power recovery"). Release 1.1 carries 20,118 hold buffers and
 81.2 mW of workload power outside the macros, against targets of 10,000
-and 73.1 mW; both stand in `signoff/pending`. The partition's new clock
-tree is the flow variant `PART_TREE=early`: clock buffers from BUFx4 to
-BUFx12f instead of BUFx24, the input port registers clocked ahead of the
-tree's root, and a hold margin of 2 ps derived from flat timing. On the
-release 1.1 netlist it gives 900 hold buffers at global routing (run R15D)
-against 2,418 (run B11P), and sign-off's power check of its first routed
-build put the partition's clock network at 2.34 mW against 4.23 mW (run
-R15A). The top's tree takes the same buffers with `TOP_TREE=early`. The
-default build stays release 1.1's until both levels pass sign-off on the
-new trees.
+and 73.1 mW; both stand in `signoff/pending`. The new trees are the flow
+variants `PART_TREE=early` and `TOP_TREE=early`: clock buffers from BUFx4
+to BUFx12f instead of BUFx24, the partition's input port registers
+clocked ahead of its tree's root, a partition hold margin of 2 ps derived
+from flat timing, and (from run R15E) the scan output buffers at their
+pins. The variant build of runs R15D (partition) and T1 (top) holds 9,565
+hold buffers (8 x 968 + 1,821) and takes 65.2 mW outside the macros
+(8 x 7.42 + 5.85 mW, sign-off's power check). Its sign-off runs, with an
+offset entry for the early registers that is not yet committed, fail
+only on the committed views (`rebuilt`), on the moved area and power
+(`record`) and, at the top, on the partition's verdict (`levels`). Flat
+timing misses setup at SS by 4.1 ps on `llc_rpt_valid` paths, and the
+top's hold round adds 739 buffers to fill its margin at the partitions'
+inputs. The default build stays release 1.1's until both levels pass on
+the new trees.
 
 ## Targets and results
 
