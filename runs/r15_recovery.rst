@@ -489,21 +489,35 @@ Setup at SS misses by 4.1 ps on five paths from ``llc_rpt_valid[5]`` and
 ``u_part1``: the same paths have +3.3 ps in R15D alone, so flat timing
 costs them 7.4 ps more than the two 40 ps allowances of the ``llc_``
 budget, which release 1.1 kept within them. These registers are on the
-partition's main tree. Two causes are candidates and neither has been
-timed yet: the 788 early registers move the partition's mean register
-arrival, from which its budgets count, earlier by an estimated 10 ps
-(788 of 5,697 registers, 77 ps early on average at SS); and the top
-balances its registers to the partition from placement estimates. R15E has +0.5 ps on the same class alone, so
-the fix must come from the budget's derivation or from setup margin on
-these inputs, not from the next build's scatter.
+partition's main tree.
+
+The worst path, reported in sta on the flat netlist at SS (func), shows
+why. The top's input delays count from a register inside ``u_part6``
+(``g_walker[1].u_walker/current_word[22]``), clocked at 654.9 ps with the
+late derate, and the path is captured in ``u_part5`` at 580.2 ps with the
+early derate. The two clock paths part at the top's ``clock_tree_1_1``,
+so each partition's whole insertion is uncommon. In the new tree that
+insertion starts with the clock input buffer and five BUFx12f delay
+buffers (``delaybuf_20_clk_core`` to ``delaybuf_24_clk_core``: 104.9 ps
+on the launch side with the late derate, 91.5 ps on the capture side with
+the early one) ahead of the register tree's root. Alone,
+the partition shares them between its reference register and the
+capture register, and gets them back as reconvergence credit; in flat
+timing their 5% derate counts on both sides, 13.4 ps in all, more than
+the 7.4 ps missed. Where the delay buffers come from, and
+whether the register tree needs them, is to be read in the tree
+builder's log; the fix is either a shorter common root or a setup margin
+on these inputs in the partition. R15E has +0.5 ps on the same class
+alone, so it would miss in flat timing as well.
 
 11. Open
 ========
 
 * Flat timing of the variant build misses setup at SS by 4.1 ps on the
-  ``llc_rpt_valid`` inputs (section 10). The cause is to be timed and the
-  ``llc_`` budget's derivation or the partition's setup margin on those
-  inputs mended; a budget may only be tightened.
+  ``llc_rpt_valid`` inputs (section 10), most likely by the derate on the
+  partition's new root delay buffers. The root or the partition's setup
+  margin on those inputs is to be mended; a budget may only be
+  tightened.
 * The top's hold margin at the partitions' inputs (10 ps and 10 ps more,
   design review finding F2) is release 1.1's round figure. Flat timing
   of T1 reads hold +4.8 ps at FF over the whole block; the difference
