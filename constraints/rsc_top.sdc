@@ -99,6 +99,29 @@ set_input_delay {*}$core_outside -min 0 $llc_inputs
 set_output_delay {*}$core_outside -max 555 $llc_outputs
 set_output_delay {*}$core_outside -min 0 $llc_outputs
 
+# Flow-only setup margin on the inputs that feed the partitions, set when
+# the flow exports TOP_PORT_SETUP_MARGIN = 1. The top times these paths
+# against the partition's view, whose setup arcs carry no on-chip
+# variation of the partition's own clock and data paths, and whose strip
+# has no partition register to move the mean arrival that the budgets
+# count from. Flat timing of runs T1 and R15D at SS read the partition
+# input pins' setup worse than the top on the views did, by up to 53.8 ps
+# on llc_rpt_, 35.6 ps on llc_req_ and 47.0 ps on bank_rd_
+# (scripts/hold_compare.tcl with HOLD_CHECK=setup, "R15 Hold-buffer and
+# clock power recovery", section 12). With those figures added, the top's
+# repairs, the hold repair above all, cannot spend slack that the
+# partition's paths need; there T1's hold buffer on llc_rpt_valid[5] took
+# 29 ps and flat timing missed by 4.1 ps. Sign-off's modes time the
+# budgets as they stand.
+if {$sdc_mode eq "flow" && [info exists ::env(TOP_PORT_SETUP_MARGIN)]
+    && $::env(TOP_PORT_SETUP_MARGIN) eq "1"} {
+    set_input_delay {*}$core_outside -max [expr {445 + 47}] [get_ports bank_rd_*]
+    set_input_delay {*}$core_outside -max [expr {555 + 36}] \
+        [get_ports {llc_req_valid* llc_req_write* llc_req_bank* llc_req_row* llc_req_col*
+                    llc_req_tag* llc_req_wdata*}]
+    set_input_delay {*}$core_outside -max [expr {555 + 54}] [get_ports llc_rpt_*]
+}
+
 # Scan chains, at half the core period of the mode. The stitch script
 # gives the top's own chains to the clock domains in name order, so chain
 # 96 shifts on clk_cfg and chain 103 on clk_ref, and their ports are timed

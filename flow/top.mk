@@ -134,8 +134,14 @@ top-final: top-inputs
 # flat timing does.
 TOP_ECO1 = $(TOP_WORK)/results/asap7/rsc_top/eco1
 TOP_ECO  = $(TOP_WORK)/results/asap7/rsc_top/eco
-TOP_HOLD_MARGIN ?= 10
-TOP_PART_HOLD_EXTRA ?= 10
+# Release 1.1 takes round figures. With TOP_TREE = early they are derived
+# from flat timing of runs T1 and R15D at FF (scripts/hold_compare.tcl,
+# "R15 Hold-buffer and clock power recovery", section 12): no register pin
+# of the top read more than 5.8 ps worse in flat timing than in the top's
+# own timing, and no partition input pin more than 14.7 ps worse, so the
+# margin is 6 ps and the partitions get 9 ps more.
+TOP_HOLD_MARGIN ?= $(if $(filter early,$(TOP_TREE)),6,10)
+TOP_PART_HOLD_EXTRA ?= $(if $(filter early,$(TOP_TREE)),9,10)
 
 top-eco: top-final
 	$(MAKE) --no-print-directory top-eco-stage

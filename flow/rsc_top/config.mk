@@ -117,6 +117,15 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
                   -buf_list {$(CLOCK_BUFFERS)} -root_buf BUFx12f_ASAP7_75t_L \
                   -sink_clustering_size $(CTS_CLUSTER_SIZE) \
                   -sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER)
+# Flat timing of runs T1 and R15D at FF read no top register pin's hold
+# more than 5.8 ps worse than the top's own timing on the partition views
+# (scripts/hold_compare.tcl, run R15 section 12), so the top's hold margin
+# is 6 ps instead of 10. The partition inputs get more in the ECO's hold
+# round (flow/top.mk).
+export HOLD_SLACK_MARGIN = 6
+# Setup margin on the partition inputs in the flow, from the same flat
+# timing at SS (constraints/rsc_top.sdc)
+export TOP_PORT_SETUP_MARGIN = 1
 endif
 export PRE_CTS_TCL            = $(TOP_DIR)/pre_cts.tcl
 export POST_CTS_TCL           = $(TOP_DIR)/post_cts.tcl
