@@ -132,6 +132,7 @@ ci-flow:
 	$(MAKE) abstract-selftest
 	$(MAKE) timing-model-selftest
 	$(MAKE) instance-count-selftest
+	$(MAKE) hold-margin-selftest
 	$(MAKE) part-check
 	$(MAKE) -j1 part-early > build/part-early.log 2>&1 & early=$$!; \
 	$(MAKE) -j1 top-early; top=$$?; \

@@ -145,6 +145,30 @@ own-checks-selftest:
 	@echo "own-checks-selftest: PASS"
 
 # ----------------------------------------------------------------------------
+# Hold and setup margins from flat timing
+# ----------------------------------------------------------------------------
+
+# hold_margin.py compares the top's own timing with flat timing pin by pin
+# (files of scripts/hold_compare.tcl). Its self-test runs it on small
+# written files: the good pair must give the worst llc_ difference, and a
+# flat file that lacks a pin or has an unparsed line must fail.
+MARGIN_CASES = $(OWN_ROOT)/tests/cases/hold_margin
+MARGIN_SELFTEST = $(OWN_WORK)/selftest
+
+.PHONY: hold-margin-selftest
+hold-margin-selftest:
+	@mkdir -p $(MARGIN_SELFTEST)
+	$(call own_expect,margin_good,^llc_ *1 *-6.0,\
+	    python3 $(OWN_ROOT)/scripts/hold_margin.py --top $(MARGIN_CASES)/top.txt --flat $(MARGIN_CASES)/flat.txt,pass)
+	$(call own_expect,margin_missing,FAIL  hold-margin: 1 pins are in one file only,\
+	    python3 $(OWN_ROOT)/scripts/hold_margin.py --top $(MARGIN_CASES)/top.txt --flat $(MARGIN_CASES)/flat_missing.txt,fail)
+	$(call own_expect,margin_unparsed,FAIL  hold-margin: .*unparsed line,\
+	    python3 $(OWN_ROOT)/scripts/hold_margin.py --top $(MARGIN_CASES)/top.txt --flat $(MARGIN_CASES)/flat_unparsed.txt,fail)
+	$(call own_expect,margin_no_side,FAIL  hold-margin: give one of --part and --top,\
+	    python3 $(OWN_ROOT)/scripts/hold_margin.py --flat $(MARGIN_CASES)/flat.txt,fail)
+	@echo "hold-margin-selftest: PASS"
+
+# ----------------------------------------------------------------------------
 # Instance count
 # ----------------------------------------------------------------------------
 
