@@ -510,8 +510,18 @@ builder's log; the fix is either a shorter common root or a setup margin
 on these inputs in the partition. R15E has +0.5 ps on the same class
 alone, so it would miss in flat timing as well.
 
-11. Open
-========
+*Correction (section 12):* the reading above is wrong. Neither the
+partition alone nor flat timing gives reconvergence credit between an
+input delay's reference pin and the capture register (both reports show
+0.0), and the clock allowance of the budget held (39.9 ps of 40). The
+miss comes from a hold buffer that the top put on ``llc_rpt_valid[5]``
+(29.2 ps), which took the wire allowance over by 11 ps. The delay
+buffers at the partition's root are the tree builder's latency balancing
+(CTS-0033: 22 delay buffers, balancing the clock-gate branches against
+the register tree).
+
+11. Open (after T1)
+===================
 
 * Flat timing of the variant build misses setup at SS by 4.1 ps on the
   ``llc_rpt_valid`` inputs (section 10), most likely by the derate on the
@@ -528,3 +538,83 @@ alone, so it would miss in flat timing as well.
 * The top was not rebuilt on R15E, and no variant build is signed off:
   the views are release 1.1's and the offset entry is not committed
   (design review finding D6). The default build stays release 1.1's.
+
+12. Margins at the top from flat timing
+=======================================
+
+``scripts/hold_compare.tcl`` with ``HOLD_SCOPE=top`` writes, for every
+partition input pin and every data pin of the top's registers, the
+worst slack in the top's own timing (its sign-off netlist and
+extraction, the partition's timing view of the corner, func mode) and
+in flat timing of the strip (a partition input pin as the worst slack
+over the pins inside the partition that its net feeds); with
+``HOLD_CHECK=setup`` it writes setup slack. ``scripts/hold_margin.py
+--top`` compares the two files by pin name for the pins whose own slack
+is below 60 ps, and fails on a pin that only one file holds, on an
+unparsed line and without a side to compare (``make
+hold-margin-selftest``, on small written files). Runs T1 and R15D, one
+corner per session, hold:
+
+============= ====== ============= ====== =============
+Pins          FF                   SS
+------------- -------------------- --------------------
+(below 60 ps) Count  Worst (ps)    Count  Worst (ps)
+============= ====== ============= ====== =============
+``bank_``     4,126  -8.8          1,053  -7.3
+``llc_``      1,450  -8.7          793    -7.3
+``ctl_``      23     -14.7         0
+``scan_in``   88     -5.2          4      -9.9
+top registers 3,031  -5.8          1,628  -0.7
+============= ====== ============= ====== =============
+
+(flat minus top; a negative figure is worse in flat timing.) The
+partition views read hold up to 14.7 ps better than flat timing does at
+a partition input pin, and the top's own registers up to 5.8 ps better.
+The view's hold arcs carry no on-chip variation of the partition's own
+clock and data paths, which flat timing derates. With ``TOP_TREE =
+early`` the top's hold margin is therefore 6 ps (``HOLD_SLACK_MARGIN``
+and the ECO's hold round) and the partition inputs get 9 ps more in the
+hold round, 15 ps in all, in place of release 1.1's 10 ps and 10 ps
+more. Among pins below 30 ps the worst figures are -7.0 ps (partition
+inputs) and -2.6 ps (top registers), so the margin covers the pins that
+hold repair works on with room.
+
+Setup at SS, partition input pins, worst by port class:
+
+======================= ================= ==================
+Class                   Worst (flat minus  Top's own slack at
+                        top, ps)           that pin (ps)
+======================= ================= ==================
+``llc_rpt_row``         -53.8             +132.1
+``llc_rpt_valid``       -50.8             +65.6
+``llc_rpt_`` others     -47.3             +109.3
+``bank_rd_data``        -47.0             +241.5
+``llc_req_wdata``       -35.6             +280.0
+``bank_rd_valid``       -32.1             +154.8
+``llc_req_valid``       -28.6             +55.2
+======================= ================= ==================
+
+The top's own timing reads setup at the partition inputs up to 54 ps
+better than flat timing. Two terms were read from the path of
+``llc_rpt_valid[5]`` into ``u_part5`` (top +40.7 ps, flat -4.1 ps): the
+top's mean clock arrival, from which its port budgets count, falls on a
+top register at 633.8 ps in the top's own timing and on a partition
+register at 654.9 ps in flat timing, since the views hold no registers;
+and the view's setup arc at the pin (116.2 ps) is about 30 ps smaller
+than the partition's own timing of the same path, since the view
+carries no derate on the partition's data and clock paths. The top's
+sign-off times the budgets as they stand, but the top's repairs spend
+that slack: T1's hold repair put ``hold18085`` (BUFx2, 29.2 ps at SS)
+on ``llc_rpt_valid[5]``, and flat timing gave the path 51.0 ps from the
+top port to the partition's input buffer against the 40 ps that the
+partition's budget allows (the clock took 39.9 ps of its 40). With
+``TOP_TREE = early`` the flow's SDC adds the measured figures to the
+top's input delays on these ports (``TOP_PORT_SETUP_MARGIN``: 54 ps on
+``llc_rpt_``, 36 ps on ``llc_req_``, 47 ps on ``bank_rd_``), so that no
+repair spends them; on T1 that leaves ``llc_rpt_valid`` at -13.3 ps with
+its hold buffer, and about +16 ps without it. Sign-off's modes keep the
+budgets of the specification. The flow's figures do not reach the
+top's own timing views: on the small flat case of the own checks, two
+views that write_timing_model wrote with input delays 54 ps apart were
+identical (17 setup arcs), so the view times each arc from its pin.
+
