@@ -612,10 +612,18 @@ before the variant's first run (T1). Its figures come from that run.
        partitions, release 1.1's round figures. The partitions' margin
        was derived from flat timing (section 5); the top's was not.
      - moderate
-     - Open. Kept as in release 1.1. In T1 the hold round put 739
-       buffers on partition inputs that had positive slack, to fill
-       these 20 ps ("R15 Hold-buffer and clock power recovery", section 9).
-     - flat timing at FF of the rebuilt block
+     - Derived after T1 ("R15 Hold-buffer and clock power recovery",
+       sections 9 and 12). In T1 the hold round put 739 buffers on
+       partition inputs that had positive slack, to fill these 20 ps.
+       Flat timing of T1 and R15D read no top register pin's hold more
+       than 5.8 ps worse than the top's own timing, and no partition
+       input pin more than 14.7 ps worse, so with ``TOP_TREE = early``
+       the margin is 6 ps and the partitions get 9 ps more. The same
+       comparison for setup showed the top's own timing up to 54 ps
+       better than flat timing at the partition inputs, which T1's hold
+       repair spent; the flow's SDC now adds those figures to the inputs'
+       delays in the flow.
+     - flat timing at SS and FF of the rebuilt block
 
 The following cases held by reading. ``CTS_ARGS`` replaces the flow's
 own arguments, and B11T's log shows those as ``-sink_clustering_enable
