@@ -64,6 +64,7 @@ R15C  rsc_part b7ad103 sign-off (ECO)  +1.6       0           +7.2      --      
 R15D  rsc_part 7333885 sign-off (ECO)  +3.3       0           +4.7      0        0     4,547.3      r15_recovery
 R15E  rsc_part a34c405 sign-off (ECO)  +0.5       0           +3.7      0        0     4,555.7      r15_recovery
 T1    rsc_top  7333885 sign-off (ECO)  +39.6      0           +10.2     0        0     2,641.3      r15_recovery
+T2    rsc_top  f48fbfb sign-off (ECO)  +38.9      0           +5.8      0        0     2,537.8      r15_recovery
 ===== ======== ======= =============== ========== =========== ========= ======== ===== ============ ====================
 
 The grid of the top was sized on run R07A's placement (r07_top_power_grid).
@@ -85,7 +86,10 @@ routing. R15C's sign-off failed on its clock check, which could not read
 its offset entry, and on the rebuilt and record checks. R15D, R15E and T1
 failed only the rebuilt and record checks, each with an offset entry in
 an uncommitted copy of the partition's configuration; flat timing of T1
-on R15D missed setup at SS by 4.1 ps.
+on R15D missed setup at SS by 4.1 ps. T2 is the top on R15E with the
+margins derived from flat timing; its sign-off failed only the record
+check and the levels check (R15E's own report was a failure for want of
+built views when it ran), and flat timing of T2 on R15E passes.
 Runs V1 and V2 write the views of release 1.1 from the same databases; V2
 is make signoff's part after the ECO stages, in the build that make
 signoff made from a clean checkout of 3566b8d. Runs RL2P, RL3P and RL3T

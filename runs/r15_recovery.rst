@@ -618,3 +618,83 @@ top's own timing views: on the small flat case of the own checks, two
 views that write_timing_model wrote with input delays 54 ps apart were
 identical (17 setup arcs), so the view times each arc from its pin.
 
+13. Run T2
+==========
+
+T2 is the top at commit f48fbfb (``TOP_TREE = early``, hold margin 6 ps,
+9 ps more at the partition inputs in the ECO's hold round, and the
+flow's setup margin on the partition inputs of section 12), built on
+R15E's partition database and views. Hold buffers by stage, from the
+repair logs:
+
+============================== ====== ======
+Stage                          T1     T2
+============================== ====== ======
+Clock tree (post-tree repair)  506    345
+Global routing                 575    144
+ECO repair round               --     24
+ECO hold round                 739    48
+============================== ====== ======
+
+At global routing the flow read ``u_part6/llc_req_valid`` 4.2 ps short of
+its flow margin; the ECO's repair round, on sign-off's extraction,
+found no setup miss with the margins.
+
+``make instance-count`` on T2's ECO database: 2,117 registers, 560
+clock cells (113.3 um2), 561 hold buffers (50.9 um2), 14,436 repeaters
+and port buffers, 5,450 other logic cells, 23,132 cells without taps and
+fill. With R15E's partitions (1,052 hold buffers each) the block holds
+8 x 1,052 + 561 = 8,977 hold buffers, against the target of 10,000.
+
+Sign-off of T2 (``signoff run`` with its own output folder, 6 threads):
+SIGNOFF FAIL with 29 checks passed, ``rebuilt`` and ``clocks`` (22 of
+22) among them, and two failed: ``record`` (area 2,537.8 against 2,605.2
+um2 and power 226.94 against 243.23 mW, release 1.1's recorded figures)
+and ``levels`` (R15E's report, written before its views were built, is
+a failure).
+
+======================= ======================== ========================
+Figure                  T1                       T2
+======================= ======================== ========================
+Setup SS / TT / FF      +39.6 / +179.5 / +255.0  +38.9 / +176.3 / +256.5
+Hold SS / TT / FF       +23.3 / +17.1 / +10.2    +19.7 / +10.9 / +5.8
+Power with partitions   227.21 mW                226.94 mW
+Top's own cells         5.85 mW                  5.68 mW
+  clock network         2.46 mW                  2.43 mW
+  registers             1.66 mW                  1.66 mW
+  logic                 1.73 mW                  1.60 mW
+Cell area               2,641.3 um2              2,537.8 um2
+Clock skew, slew        --                       48.3 ps, 34.7 ps
+IR drop                 --                       0.623%
+======================= ======================== ========================
+
+The top's own power is sign-off's total less its macro power (the eight
+partitions and the top's SRAMs as sign-off counts them, 221.26 mW). With
+R15E's partitions (7.41 mW each outside their SRAMs) the block takes
+8 x 7.41 + 5.68 = 65.0 mW outside the macros, against the target of
+73.1 mW.
+
+``make flat-timing`` on T2 and R15E, with sign-off's extraction of both:
+
+============== ====================== ==============
+Mode, corner   Setup WNS / TNS (ps)   Hold WNS (ps)
+============== ====================== ==============
+func, SS       +16.7 / 0              +18.0
+func, FF       +240.9 / 0             +4.9
+shift, SS      +1,051.2 / 0           +18.0
+shift, FF      +1,082.4 / 0           +4.9
+============== ====================== ==============
+
+Flat timing passes in both modes at both corners, which confirms the
+margins of section 12 on this build: the partition's 2 ps hold margin
+(+4.9 ps at FF) and the top's setup margin on the partition inputs
+(+16.7 ps at SS, against -4.1 ps for T1). ``make clock-tree`` passes:
+the partition means lie 19.2 ps apart at SS, the top's registers 10.2 ps
+before them, and ``clk_cfg`` 39.8 ps before ``clk_core`` at the top
+(each within 55.6 ps). The top's views were rebuilt (``make views``) and
+sign-off's ``rebuilt`` check found them equal to the built ones.
+
+T2 is a variant build in a work area of its own, not signed off: the
+rebuilt block is run from a clean checkout with both trees as the
+default (section 14).
+

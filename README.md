@@ -34,18 +34,20 @@ Release 1.2 is being built to recover hold buffers and clock power
 and 73.1 mW; both stand in `signoff/pending`. The new trees are the flow
 variants `PART_TREE=early` and `TOP_TREE=early`: clock buffers from BUFx4
 to BUFx12f instead of BUFx24, the partition's input port registers
-clocked ahead of its tree's root, a partition hold margin of 2 ps derived
-from flat timing, and (from run R15E) the scan output buffers at their
-pins. The variant build of runs R15D (partition) and T1 (top) holds 9,565
-hold buffers (8 x 968 + 1,821) and takes 65.2 mW outside the macros
-(8 x 7.42 + 5.85 mW, sign-off's power check). Its sign-off runs, with an
-offset entry for the early registers that is not yet committed, fail
-only on the committed views (`rebuilt`), on the moved area and power
-(`record`) and, at the top, on the partition's verdict (`levels`). Flat
-timing misses setup at SS by 4.1 ps on `llc_rpt_valid` paths, and the
-top's hold round adds 739 buffers to fill its margin at the partitions'
-inputs. The default build stays release 1.1's until both levels pass on
-the new trees.
+clocked ahead of its tree's root, the scan output buffers at their pins,
+and hold and setup margins derived pin by pin from flat timing against
+each level's own timing (partition hold margin 2 ps; top hold margin
+6 ps with 9 ps more at the partition inputs; a flow-only setup margin of
+36 to 54 ps on the top inputs that feed the partitions, whose views read
+setup up to 54 ps better than flat timing). The variant build of runs
+R15E (partition) and T2 (top) holds 8,977 hold buffers (8 x 1,052 + 561)
+and takes 65.0 mW outside the macros (8 x 7.41 + 5.68 mW, sign-off's
+power check); flat timing passes in both modes at SS and FF (func setup
++16.7 ps at SS, hold +4.9 ps at FF) and the clock-tree check passes.
+T2's sign-off failed only on release 1.1's recorded area and power
+(`record`) and on the partition report (`levels`). The default build
+stays release 1.1's until the rebuilt block, from a clean checkout with
+both trees as the default, passes sign-off at both levels.
 
 ## Targets and results
 
