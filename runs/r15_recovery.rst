@@ -698,3 +698,68 @@ T2 is a variant build in a work area of its own, not signed off: the
 rebuilt block is run from a clean checkout with both trees as the
 default (section 14).
 
+14. Runs B12P and B12T
+======================
+
+B12P and B12T are ``make signoff`` from a clean checkout of commit
+5d3741b on the branch ``r12``, which makes both early trees the default,
+commits the offset entry and R15E's partition views, and otherwise
+equals f48fbfb. The build ran in full, ECO stages included, at the
+flow's fixed thread counts. The make was stopped when it reached its
+sign-off step, and its sign-off targets were run by hand with
+``SIGNOFF_ARGS=--record`` (``make signoff-part``, ``make signoff-top``);
+the project's checks ran beside them on make signoff's own extraction
+of the same databases (the partition's from the views step, run with
+``-D stage=eco``).
+
+The partition did not come out equal to R15E: its synthesized netlist
+differs only in source paths, but from placement on the databases
+differ (net numbering, and three more hold buffers). ``make
+instance-count``: B12P 1,055 hold buffers and 1,033 clock cells; B12T
+1,172 hold buffers (332 at the clock tree, 711 at global routing, 2 in
+the ECO's repair round and 127 in its hold round), 561 clock cells, 23,760
+cells without taps and fill. The block holds 8 x 1,055 + 1,172 = 9,612
+hold buffers, against the target of 10,000. The top's hold count
+doubled from T2's 561 on a partition whose views differ from R15E's by
+0.2 ps of latency: the top's clock balance loop ended one delay buffer
+apart on the east region and ``clk_cfg`` (``clk_cfg`` at 566.3 ps
+against T2's 590.1 ps in the loop's last round), and global routing then
+found 673 hold misses against T2's 115, most on the top's own scan and
+channel registers. That cause is read from the two logs and was not
+tested further.
+
+B12P's sign-off (``--record``, 6 threads): SIGNOFF PASS, 29 checks
+passed. Setup +0.06 / +132.5 / +199.3 ps and hold +17.8 / +9.0 / +4.1 ps
+at SS / TT / FF; power 27.66 mW (macros 20.25, clock network 2.36,
+registers 3.20, logic 1.85); cell area 4,556.5 um2; clock skew 138.7 ps
+and slew 37.5 ps; IR drop 0.244%.
+
+The project's checks on B12P and B12T: SLVT share, outline, abstract and
+scan shift (12 and 104 chains) pass. Flat timing fails:
+
+============== ====================== ==============
+Mode, corner   Setup WNS / TNS (ps)   Hold WNS (ps)
+============== ====================== ==============
+func, SS       -4.4 / -16.3           +17.5
+func, FF       +236.8 / 0             +4.1
+shift, SS      +1,051.8 / 0           +17.5
+============== ====================== ==============
+
+The misses are five paths from ``llc_rpt_valid[3]`` into
+``u_part3/u_class/sweep_word``, the class that T1 missed. The path read
+in sta at SS shows the same mechanism as in T1: a top hold buffer
+(``hold17555``, BUFx2, 28.7 ps) on the port, ahead of the port buffer,
+and a partition whose own slack on these paths is +0.06 ps. The flow's
+setup margin of section 12 did not keep the top's hold repair off this
+port in B12T as it did in T2; which stage inserted the buffer was not
+read. The top's sign-off of B12T was still running at the end of the
+session and is not recorded here; the clock-tree and timing-model checks
+were rerun on the same extraction and had not all ended either.
+
+With flat timing failing, the release candidate is not made the
+default. Open for the next attempt: keep the top's hold repair from
+adding delay on the ``llc_rpt_`` ports beyond what flat timing allows
+(or give the partition's ``llc_rpt_`` inputs a tightened setup budget in
+its flow, from the flat loss measured here), rebuild, and run ``make
+signoff`` again from a clean checkout.
+

@@ -45,9 +45,13 @@ and takes 65.0 mW outside the macros (8 x 7.41 + 5.68 mW, sign-off's
 power check); flat timing passes in both modes at SS and FF (func setup
 +16.7 ps at SS, hold +4.9 ps at FF) and the clock-tree check passes.
 T2's sign-off failed only on release 1.1's recorded area and power
-(`record`) and on the partition report (`levels`). The default build
-stays release 1.1's until the rebuilt block, from a clean checkout with
-both trees as the default, passes sign-off at both levels.
+(`record`) and on the partition report (`levels`). A clean `make
+signoff` of the release candidate (branch `r12`, runs B12P and B12T)
+holds 9,612 hold buffers and its partition passes sign-off, but flat
+timing of that build misses setup at SS by 4.4 ps on `llc_rpt_valid[3]`,
+where the top's hold repair put a buffer on the port again. The default
+build stays release 1.1's until the rebuilt block passes sign-off at
+both levels and flat timing.
 
 ## Targets and results
 
