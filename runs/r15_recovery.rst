@@ -749,17 +749,20 @@ The misses are five paths from ``llc_rpt_valid[3]`` into
 ``u_part3/u_class/sweep_word``, the class that T1 missed. The path read
 in sta at SS shows the same mechanism as in T1: a top hold buffer
 (``hold17555``, BUFx2, 28.7 ps) on the port, ahead of the port buffer,
-and a partition whose own slack on these paths is +0.06 ps. The flow's
-setup margin of section 12 did not keep the top's hold repair off this
-port in B12T as it did in T2; which stage inserted the buffer was not
-read. The top's sign-off of B12T was still running at the end of the
+and a partition whose own slack on these paths is +0.06 ps. The buffer
+is absent from the databases after global routing and after the ECO's
+repair round, and present after its hold round (read with odb on each
+stage's database). That round times at the fast corner alone
+(``CORNERS=fast``), so the hold repair's own check on setup sees FF
+slack and not the SS slack to which the flow's setup margin of section
+12 applies; T2's hold round added 48 buffers, none on these ports. The top's sign-off of B12T was still running at the end of the
 session and is not recorded here; the clock-tree and timing-model checks
 were rerun on the same extraction and had not all ended either.
 
 With flat timing failing, the release candidate is not made the
-default. Open for the next attempt: keep the top's hold repair from
-adding delay on the ``llc_rpt_`` ports beyond what flat timing allows
-(or give the partition's ``llc_rpt_`` inputs a tightened setup budget in
-its flow, from the flat loss measured here), rebuild, and run ``make
+default. Open for the next attempt: time the top's ECO hold round at
+SS as well as FF, so that its setup check sees the margin (or give the
+partition's ``llc_rpt_`` inputs a tightened setup budget in its flow,
+from the flat loss measured here), rebuild the top, and run ``make
 signoff`` again from a clean checkout.
 
