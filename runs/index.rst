@@ -66,7 +66,7 @@ R15E  rsc_part a34c405 sign-off (ECO)  +0.5       0           +3.7      0       
 T1    rsc_top  7333885 sign-off (ECO)  +39.6      0           +10.2     0        0     2,641.3      r15_recovery
 T2    rsc_top  f48fbfb sign-off (ECO)  +38.9      0           +5.8      0        0     2,537.8      r15_recovery
 B12P  rsc_part 5d3741b sign-off (ECO)  +0.1       0           +4.1      0        0     4,556.5      r15_recovery
-B12T  rsc_top  5d3741b ECO (rebuild)   --         --          --        --       --    --           r15_recovery
+B12T  rsc_top  5d3741b sign-off (ECO)  +41.7      0           +6.0      0        0     2,588.3      r15_recovery
 ===== ======== ======= =============== ========== =========== ========= ======== ===== ============ ====================
 
 The grid of the top was sized on run R07A's placement (r07_top_power_grid).
@@ -93,9 +93,8 @@ margins derived from flat timing; its sign-off failed only the record
 check and the levels check (R15E's own report was a failure for want of
 built views when it ran), and flat timing of T2 on R15E passes.
 B12P and B12T are make signoff from a clean checkout of the release
-candidate: B12P gave SIGNOFF PASS with --record; B12T's sign-off had not
-ended when the session closed, and flat timing of the pair missed setup
-at SS by 4.4 ps.
+candidate: both gave SIGNOFF PASS with --record (recorded on the branch
+``r12``), and flat timing of the pair missed setup at SS by 4.4 ps.
 Runs V1 and V2 write the views of release 1.1 from the same databases; V2
 is make signoff's part after the ECO stages, in the build that make
 signoff made from a clean checkout of 3566b8d. Runs RL2P, RL3P and RL3T

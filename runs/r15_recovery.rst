@@ -755,8 +755,13 @@ repair round, and present after its hold round (read with odb on each
 stage's database). That round times at the fast corner alone
 (``CORNERS=fast``), so the hold repair's own check on setup sees FF
 slack and not the SS slack to which the flow's setup margin of section
-12 applies; T2's hold round added 48 buffers, none on these ports. The top's sign-off of B12T was still running at the end of the
-session and is not recorded here. On the same extraction the clock-tree
+12 applies; T2's hold round added 48 buffers, none on these ports. B12T's sign-off (``--record``, 8 threads) gave SIGNOFF PASS with 30
+checks passed: setup +41.7 / +180.6 / +260.7 ps and hold +17.5 / +11.5 /
++6.0 ps at SS / TT / FF, power 227.05 mW with the partitions (the top's
+own cells 5.75 mW: clock 2.43, registers 1.66, logic 1.67), cell area
+2,588.3 um2, IR drop 0.600%. The block takes 8 x 7.41 + 5.75 = 65.0 mW
+outside the macros, against the target of 73.1 mW. Both levels thus pass
+sign-off, and flat timing alone fails. On the same extraction the clock-tree
 check passes (partition means 22.2 ps apart at SS and 18.6 ps at FF, the
 top's registers 19.3 and 14.8 ps before them), and the timing-model
 check passes at both levels (the top's 51,475 arcs within 10 ps at each

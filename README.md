@@ -47,8 +47,8 @@ power check); flat timing passes in both modes at SS and FF (func setup
 T2's sign-off failed only on release 1.1's recorded area and power
 (`record`) and on the partition report (`levels`). A clean `make
 signoff` of the release candidate (branch `r12`, runs B12P and B12T)
-holds 9,612 hold buffers and its partition passes sign-off, but flat
-timing of that build misses setup at SS by 4.4 ps on `llc_rpt_valid[3]`,
+holds 9,612 hold buffers and 65.0 mW outside the macros and passes
+sign-off at both levels, but flat timing of that build misses setup at SS by 4.4 ps on `llc_rpt_valid[3]`,
 where the top's hold repair put a buffer on the port again. The default
 build stays release 1.1's until the rebuilt block passes sign-off at
 both levels and flat timing.
