@@ -7,6 +7,7 @@ module dmd_queue #(
 ) (
   input  logic         clk_core,
   input  logic         rst_n,
+  input  logic         rst_core_n,
 
   // LLC request pins
   input  logic         llc_req_valid,
@@ -157,8 +158,10 @@ module dmd_queue #(
     endcase
   end
 
+  // Ready also falls on the reset pin itself, which the partition registers
+  // once, so that ready is already 0 in the first cycle of reset.
   always_ff @(posedge clk_core) begin
-    if (!rst_n) begin
+    if (!rst_n || !rst_core_n) begin
       llc_req_ready <= 1'b0;
     end else begin
       llc_req_ready <= ready_next;

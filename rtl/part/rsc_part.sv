@@ -228,6 +228,7 @@ module rsc_part #(
   ) u_dmd (
     .clk_core      (clk_core),
     .rst_n         (rst_n),
+    .rst_core_n    (rst_core_n),
     .llc_req_valid (llc_req_valid),
     .llc_req_ready (llc_req_ready),
     .llc_req_write (llc_req_write),

@@ -28,6 +28,8 @@ module cfg_bridge (
   output logic        ue_rsp_valid,
   output logic        ue_rsp_err,
   output logic [17:0] ue_rsp_data,
+  output logic        ue_clear_valid,
+  output logic [2:0]  ue_clear_part,
 
   // Register bus to the channel stages
   output logic [7:0]  ctl_req_valid,
@@ -40,6 +42,8 @@ module cfg_bridge (
   input  logic        evt_rsp_err,
   input  logic [31:0] evt_rsp_data
 );
+
+  localparam logic [11:0] UE_CLEAR_OFFSET = 12'h020;
 
   logic        cfg_req;
   logic        cfg_wait;
@@ -130,6 +134,11 @@ module cfg_bridge (
   assign match   = busy && rsp_valid && rsp_tag == ctl_req_tag;
   assign timeout = busy && !match && timer == 6'd63;
   assign finish  = match || timeout;
+
+  // Software writes to UE_CLEAR, so that ue_log can drop a fetch that one
+  // of them overtook
+  assign ue_clear_valid = grant_cfg && part_write && part_offset == UE_CLEAR_OFFSET;
+  assign ue_clear_part  = part_index;
 
   assign ue_rsp_valid = finish && !owner_cfg;
   assign ue_rsp_err   = timeout || rsp_err;

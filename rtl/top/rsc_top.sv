@@ -113,6 +113,8 @@ module rsc_top #(
   logic                        ue_rsp_valid;
   logic                        ue_rsp_err;
   logic [17:0]                 ue_rsp_data;
+  logic                        ue_clear_valid;
+  logic [2:0]                  ue_clear_part;
 
   logic                        log_pop;
   logic [1:0]                  ue_event;
@@ -288,6 +290,8 @@ module rsc_top #(
     .ue_rsp_valid  (ue_rsp_valid),
     .ue_rsp_err    (ue_rsp_err),
     .ue_rsp_data   (ue_rsp_data),
+    .ue_clear_valid (ue_clear_valid),
+    .ue_clear_part (ue_clear_part),
     .ctl_req_valid (ctl_valid),
     .ctl_req_write (ctl_write),
     .ctl_req_addr  (ctl_addr),
@@ -316,6 +320,8 @@ module rsc_top #(
     .rsp_valid   (ue_rsp_valid),
     .rsp_err     (ue_rsp_err),
     .rsp_data    (ue_rsp_data),
+    .clear_valid (ue_clear_valid),
+    .clear_part  (ue_clear_part),
     .log_pop     (log_pop),
     .ue_event    (ue_event),
     .overflow    (overflow),

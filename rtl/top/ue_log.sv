@@ -19,6 +19,8 @@ module ue_log (
   input  logic         rsp_valid,
   input  logic         rsp_err,
   input  logic [17:0]  rsp_data,
+  input  logic         clear_valid,
+  input  logic [2:0]   clear_part,
 
   // Register file on clk_cfg
   input  logic         log_pop,
@@ -49,6 +51,7 @@ module ue_log (
   logic        half;
   logic [7:0]  syndrome;
   logic        push;
+  logic        spoiled;
   logic        store;
   logic        pop;
   logic        pop_seen;
@@ -102,6 +105,13 @@ module ue_log (
   assign push       = rsp_valid && !rsp_err && step == READ_TOTAL;
   assign store      = push && (!log_count[3] || pop);
 
+  // The capture changes only when it is cleared. A software clear of the
+  // same partition that takes the register path after the UE_STATUS read
+  // and before the fetch's own clear may therefore have changed it between
+  // two reads, so the fetch is dropped unpushed and starts again.
+  assign spoiled = clear_valid && active && clear_part == req_part &&
+                   step != READ_STATUS && step != READ_TOTAL;
+
   always_ff @(posedge clk_core) begin
     if (!rst_core_n) begin
       active    <= 1'b0;
@@ -115,6 +125,9 @@ module ue_log (
         req_part  <= pick;
         step      <= READ_STATUS;
       end
+    end else if (spoiled) begin
+      active    <= 1'b0;
+      req_valid <= 1'b0;
     end else if (req_grant) begin
       req_valid <= 1'b0;
     end else if (rsp_valid) begin
