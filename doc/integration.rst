@@ -85,7 +85,8 @@ partitions' paths as wired, with the slew that the top's wiring gives the
 partitions' pins. Three kinds of command are left out of the SDC:
 
 * driving cells, which would be counted into every arc, the clock's too,
-* derates, which the level that reads the view applies itself,
+* derates, which ``write_timing_model`` sets aside in any case (they are
+  added to the written views as described below),
 * ``set_max_delay`` on a port (``scan_en``, ``test_mode`` and the resets at
   the top), which would give the port an arc without the setup time of its
   register.
@@ -104,6 +105,18 @@ view. Its library is named ``rsc_top_early`` (``rsc_part_early``), and its
 cell keeps the block's name. The slice reads the late view for the
 maximum analysis and the early view for the minimum analysis of each
 corner, in OpenSTA with ``read_liberty -max`` and ``read_liberty -min``.
+
+The block is signed off with 5% on-chip variation on its cells and wires
+and 10% on its SRAMs, which ``write_timing_model`` leaves out. Each corner's
+late and early view is therefore moved by what the level's derates make of
+its port arcs. ``scripts/port_timing.tcl`` times every port arc flat from
+the sign-off netlists and extraction, once with the on-chip variation
+section of the level's SDC and once without, and
+``flow/views/derate_view.py`` adds the difference to each input setup and
+hold check and to each clock-to-output table, using the latest arrival for
+the late view and the earliest for the early view. The views therefore
+hold the block's own on-chip variation on its internal clock and data
+paths, and their title line says so.
 
 The SDC of each mode is written from the committed constraints with the
 slow and fast corners loaded. Its port delays refer to the register nearest
@@ -290,8 +303,10 @@ Group            View    Setup (ps)   Hold (ps)    Clock to out  Clock to out
 ``make timing-model-check`` times every port arc of the top twice at each
 corner, once from its Liberty view and once flat from the signed-off
 netlists of the top and the partitions with the sign-off SPEF of each. Both
-sessions have ideal clock edges at the pins, the sign-off loads, no derates
-and inputs that switch with an ideal edge. An arc may lie 10 ps from flat
+sessions have ideal clock edges at the pins, the sign-off loads and inputs
+that switch with an ideal edge. The flat session takes the on-chip
+variation section of the level's SDC, as sign-off does, and the view
+session takes no derate, as the slice applies none to the views' arcs. An arc may lie 10 ps from flat
 timing. That is 2.2% of the 445 ps bank budget and a third of the 33 ps
 setup uncertainty. ``make timing-model-check-part`` does the same for the
 partition alone. Both read the late view for the maximum analysis and the
@@ -325,12 +340,17 @@ pessimistic for hold in the early view. The views have two further limits:
 * The resets have a setup arc, the recovery at the first synchronizer
   stage, and no hold arc. They may be released at any time, so the slice
   may leave them untimed.
+* The views already hold the block's derates. A global derate of the slice
+  also scales the block's clock-to-output arcs, which is pessimistic by 5%
+  of those arcs. ``set_timing_derate -cell_delay -early 1.0`` and
+  ``-late 1.0`` on the block's library cell remove that.
 
-Both levels pass, so the slice can time the block's ports from the views
-with no margin beyond its own: hold against the early view's clock-to-output
+Both levels pass under the sign-off derates, so the slice can time the
+block's ports from the views with no margin beyond its own: hold against the early view's clock-to-output
 and the input hold arcs, and setup against the input setup and the late
 view's clock-to-output. Flat timing of the block with the delivered
-netlists and SPEF gives the same arcs within the figures above.
+netlists and SPEF and the block's derates gives the same arcs within the
+figures above.
 
 7. Resets
 =========

@@ -85,6 +85,47 @@ $(VIEWS_PYTHON) $(VIEWS_ROOT)/flow/views/order_timing.py $(VIEWS_WORK)/$(1)/$(1)
 	    --out $(VIEWS_WORK)/$(1)/$(1)_$(2)_early.lib
 endef
 
+# $(call views_derate,level,corner,parasitics)
+# The block's on-chip variation into the corner's late and early views.
+# write_timing_model sets the derates aside, so the port arcs are timed
+# flat from sign-off's netlists and extraction with and without the
+# level's derates, and each view arc moves by the difference.
+VIEWS_ASYNCHRONOUS_rsc_top  = rst_core_n rst_cfg_n rst_ref_n
+VIEWS_ASYNCHRONOUS_rsc_part =
+
+define views_derate
+env PORT_LEVEL=$(1) PORT_SIDE=flat PORT_CORNER=$(2) PORT_WORK=$(VIEWS_WORK)/derates/$(1) \
+	    PORT_RESULT=$(VIEWS_WORK)/derates/$(1)/$(2)_derated.tsv \
+	    PORT_RESULT_UNDERATED=$(VIEWS_WORK)/derates/$(1)/$(2)_underated.tsv \
+	    PORT_PLATFORM=$(VIEWS_PLATFORM) PORT_OUT=$(patsubst %/,%,$(dir $(3))) \
+	    PORT_PART_OUT=$(patsubst %/,%,$(dir $(abspath $(VIEWS_PART_SPEF)))) \
+	    PORT_ASYNCHRONOUS="$(VIEWS_ASYNCHRONOUS_$(1))" PORT_DERATES=$(VIEWS_ROOT)/constraints/$(1).sdc \
+	    sta -no_splash -threads $(VIEWS_THREADS) -exit $(VIEWS_ROOT)/scripts/port_timing.tcl \
+	    > $(VIEWS_WORK)/logs/$(1)_$(2)_derates.log 2>&1 && \
+	grep -q "port_timing: flat $(2) done" $(VIEWS_WORK)/logs/$(1)_$(2)_derates.log || \
+	    { grep -h '^Error' $(VIEWS_WORK)/logs/$(1)_$(2)_derates.log | tail -5; \
+	      echo "views.mk: $(1) $(2) derates failed, see $(VIEWS_WORK)/logs/$(1)_$(2)_derates.log"; exit 1; }; \
+	$(VIEWS_PYTHON) $(VIEWS_ROOT)/flow/views/derate_view.py \
+	    --late $(VIEWS_WORK)/$(1)/$(1)_$(2).lib --early $(VIEWS_WORK)/$(1)/$(1)_$(2)_early.lib \
+	    --derated $(VIEWS_WORK)/derates/$(1)/$(2)_derated.tsv \
+	    --underated $(VIEWS_WORK)/derates/$(1)/$(2)_underated.tsv \
+	    --out-late $(VIEWS_WORK)/derates/$(1)/$(1)_$(2).lib \
+	    --out-early $(VIEWS_WORK)/derates/$(1)/$(1)_$(2)_early.lib && \
+	mv $(VIEWS_WORK)/derates/$(1)/$(1)_$(2).lib $(VIEWS_WORK)/derates/$(1)/$(1)_$(2)_early.lib $(VIEWS_WORK)/$(1)/
+endef
+
+# $(call views_derate_corners,level,parasitics)
+# The three corners side by side; any that fails fails the step
+define views_derate_corners
+rm -rf $(VIEWS_WORK)/derates/$(1)
+	mkdir -p $(VIEWS_WORK)/derates/$(1)
+	status=0; pids=""; \
+	for corner in slow typ fast; do \
+	    ( $(call views_derate,$(1),$${corner},$(2)) ) & pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; exit $$status
+endef
+
 # $(call views_level,level,database,parasitics,top signal layer,target,variables,flat variables)
 # The parasitics must be sign-off's extraction of this database, so they
 # must be newer than it. Each corner's timing view is written in a session
@@ -107,6 +148,7 @@ define views_level
 	    VIEWS_SDC=$(dir $(2))6_final.sdc VIEWS_SPEF_DIR=$(3) VIEWS_CORNER=$(corner) $(6))))
 	$(foreach corner,slow typ fast,
 	$(call views_early,$(1),$(corner)))
+	$(call views_derate_corners,$(1),$(3))
 	$(foreach mode,func shift,
 	$(call views_session,$(1),sdc,$(mode),$(5),VIEWS_ODB=$(2) VIEWS_SPEF_DIR=$(3) VIEWS_MODE=$(mode) $(6)))
 	cp $(dir $(2))6_final.gds $(VIEWS_WORK)/$(1)/$(1).gds
@@ -245,24 +287,44 @@ abstract-selftest: views-platform
 	@echo "abstract-selftest: PASS"
 
 # A view written from the small flat case's own netlist, with its early
-# view, must pass. Copies with a shifted setup, an early output and a lost
-# hold arc, an early view with a late output, a view written with the
-# driving cell left in, and a view without its early view must fail.
+# view and the case's on-chip variation, must pass. Copies with a shifted
+# setup, an early output and a lost hold arc, an early view with a late
+# output, a view written with the driving cell left in, a view without the
+# on-chip variation and a view without its early view must fail, and so
+# must a check whose SDC has no On-chip variation section. The case's
+# derates are large, so that leaving them out shows beyond the tolerance.
 VIEWS_FLAT  = $(VIEWS_CASES)/own_flat
+VIEWS_MODEL_DERATES = $(VIEWS_CASES)/timing_model/derates.sdc
 VIEWS_MODEL_SMALL = $(VIEWS_MODEL) --level rsc_top --corner slow \
-                    --top-out $(VIEWS_FLAT)/rsc_top --part-out $(VIEWS_FLAT)/rsc_part
+                    --top-out $(VIEWS_FLAT)/rsc_top --part-out $(VIEWS_FLAT)/rsc_part \
+                    --constraints $(VIEWS_MODEL_DERATES)
 VIEWS_MODEL_DIR = $(VIEWS_SELFTEST)/model
 
 timing-model-selftest: views-platform
 	@rm -rf $(VIEWS_MODEL_DIR)
-	@mkdir -p $(VIEWS_MODEL_DIR)/good $(VIEWS_MODEL_DIR)/damaged $(VIEWS_MODEL_DIR)/driven $(VIEWS_MODEL_DIR)/late_only
+	@mkdir -p $(VIEWS_MODEL_DIR)/good $(VIEWS_MODEL_DIR)/damaged $(VIEWS_MODEL_DIR)/driven \
+	    $(VIEWS_MODEL_DIR)/late_only $(VIEWS_MODEL_DIR)/underated $(VIEWS_MODEL_DIR)/derates
 	env MODEL_PLATFORM=$(VIEWS_PLATFORM) MODEL_CASE=$(VIEWS_FLAT) MODEL_OUT=$(VIEWS_MODEL_DIR) \
 	    MODEL_VIEWS=$(VIEWS_ROOT)/flow/views \
 	    sta -no_splash -exit $(VIEWS_CASES)/timing_model/small_model.tcl > $(VIEWS_SELFTEST)/small_model.log 2>&1
+	env PORT_LEVEL=rsc_top PORT_SIDE=flat PORT_CORNER=slow PORT_WORK=$(VIEWS_MODEL_DIR)/derates \
+	    PORT_RESULT=$(VIEWS_MODEL_DIR)/derates/derated.tsv PORT_RESULT_UNDERATED=$(VIEWS_MODEL_DIR)/derates/underated.tsv \
+	    PORT_PLATFORM=$(VIEWS_PLATFORM) PORT_OUT=$(VIEWS_FLAT)/rsc_top PORT_PART_OUT=$(VIEWS_FLAT)/rsc_part \
+	    PORT_ASYNCHRONOUS="$(VIEWS_ASYNCHRONOUS_rsc_top)" PORT_DERATES=$(VIEWS_MODEL_DERATES) \
+	    sta -no_splash -exit $(VIEWS_ROOT)/scripts/port_timing.tcl > $(VIEWS_SELFTEST)/small_derates.log 2>&1
 	for case in good driven; do \
 	    python3 $(VIEWS_ROOT)/flow/views/early_view.py --late $(VIEWS_MODEL_DIR)/$$case/rsc_top_slow.lib \
 	        --arrivals $(VIEWS_MODEL_DIR)/$$case/rsc_top_slow_arrivals.txt --library rsc_top_early \
 	        --out $(VIEWS_MODEL_DIR)/$$case/rsc_top_slow_early.lib || exit 1; \
+	done
+	cp $(VIEWS_MODEL_DIR)/good/rsc_top_slow.lib $(VIEWS_MODEL_DIR)/good/rsc_top_slow_early.lib $(VIEWS_MODEL_DIR)/underated/
+	for case in good driven; do \
+	    python3 $(VIEWS_ROOT)/flow/views/derate_view.py \
+	        --late $(VIEWS_MODEL_DIR)/$$case/rsc_top_slow.lib --early $(VIEWS_MODEL_DIR)/$$case/rsc_top_slow_early.lib \
+	        --derated $(VIEWS_MODEL_DIR)/derates/derated.tsv --underated $(VIEWS_MODEL_DIR)/derates/underated.tsv \
+	        --out-late $(VIEWS_MODEL_DIR)/derates/late.lib --out-early $(VIEWS_MODEL_DIR)/derates/early.lib || exit 1; \
+	    mv $(VIEWS_MODEL_DIR)/derates/late.lib $(VIEWS_MODEL_DIR)/$$case/rsc_top_slow.lib; \
+	    mv $(VIEWS_MODEL_DIR)/derates/early.lib $(VIEWS_MODEL_DIR)/$$case/rsc_top_slow_early.lib; \
 	done
 	python3 $(VIEWS_CASES)/timing_model/damage_model.py $(VIEWS_MODEL_DIR)/good/rsc_top_slow.lib \
 	    $(VIEWS_MODEL_DIR)/damaged/rsc_top_slow.lib \
@@ -277,6 +339,12 @@ timing-model-selftest: views-platform
 	$(call views_text,model_damaged,missing from the model: input hold cfg_wdata)
 	$(call views_expect,model_driven,arcs differ by more than 10 ps,\
 	    $(VIEWS_MODEL_SMALL) --models $(VIEWS_MODEL_DIR)/driven --work $(VIEWS_MODEL_DIR)/driven,fail)
+	$(call views_expect,model_underated,clock to output late .* on clk_core -,\
+	    $(VIEWS_MODEL_SMALL) --models $(VIEWS_MODEL_DIR)/underated --work $(VIEWS_MODEL_DIR)/underated,fail)
+	$(call views_text,model_underated,arcs differ by more than 10 ps)
+	$(call views_expect,model_no_derates,cannot check: .*has no On-chip variation section,\
+	    $(VIEWS_MODEL_SMALL) --models $(VIEWS_MODEL_DIR)/good --work $(VIEWS_MODEL_DIR)/no_derates \
+	        --constraints $(VIEWS_CASES)/own_flat/good.sdc,fail)
 	$(call views_expect,model_late_only,cannot check: .*no file .*rsc_top_slow_early.lib,\
 	    $(VIEWS_MODEL_SMALL) --models $(VIEWS_MODEL_DIR)/late_only --work $(VIEWS_MODEL_DIR)/late_only,fail)
 	$(call views_expect,model_missing,cannot check,\

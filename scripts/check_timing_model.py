@@ -45,7 +45,9 @@ def port_timing(side, corner, arguments, work):
                        PORT_OUT=level_out, PORT_PART_OUT=arguments.part_out,
                        PORT_MODEL=str(Path(arguments.models) / f"{arguments.level}_{corner}.lib"),
                        PORT_MODEL_EARLY=str(Path(arguments.models) / f"{arguments.level}_{corner}_early.lib"),
-                       PORT_ASYNCHRONOUS=" ".join(ASYNCHRONOUS[arguments.level]))
+                       PORT_ASYNCHRONOUS=" ".join(ASYNCHRONOUS[arguments.level]),
+                       PORT_DERATES=str(Path(arguments.constraints or
+                                             ROOT / "constraints" / f"{arguments.level}.sdc").resolve()))
     command = ["sta", "-no_splash", "-threads", str(arguments.threads), "-exit", str(PORT_TIMING)]
     with open(log, "w") as stream:
         try:
@@ -126,13 +128,16 @@ def compare(name, model, flat, ports, report):
 
 def main():
     parser = argparse.ArgumentParser(description="Liberty views of a level against flat timing of "
-                                                 "the signed-off netlists and parasitics")
+                                                 "the signed-off netlists and parasitics, with the "
+                                                 "level's on-chip variation")
     parser.add_argument("--level", choices=sorted(ASYNCHRONOUS), default="rsc_top")
     parser.add_argument("--models", required=True, help="folder of LEVEL_CORNER.lib and LEVEL_CORNER_early.lib")
     parser.add_argument("--top-out", default=str(ROOT / "build" / "signoff" / "rsc_top"),
                         help="sign-off folder of the top, with layout/final.v and parasitics/")
     parser.add_argument("--part-out", default=str(ROOT / "build" / "signoff" / "rsc_part"),
                         help="sign-off folder of the partition")
+    parser.add_argument("--constraints", help="SDC whose On-chip variation section the flat side takes; "
+                                              "default: the level's own, constraints/LEVEL.sdc")
     parser.add_argument("--platform", default=str(ROOT / "build" / "platform" / "asap7"))
     parser.add_argument("--work", required=True)
     parser.add_argument("--corner", action="append", choices=CORNERS, help="default: all three")

@@ -105,10 +105,12 @@ if {$side eq "flat"} {
 # Surroundings
 # ----------------------------------------------------------------------------
 
-# Both sides get ideal clocks at the ports, the SDC's loads and no derates.
-# Inputs switch with an ideal edge, as in the session that writes the view.
-# Loads go ahead of the parasitics, because a load set after them is not
-# timed until they are read again.
+# Both sides get ideal clocks at the ports and the SDC's loads. Inputs
+# switch with an ideal edge, as in the session that writes the view. Loads
+# go ahead of the parasitics, because a load set after them is not timed
+# until they are read again. The flat side takes the on-chip variation of
+# the level's SDC, as sign-off does, where PORT_DERATES names that SDC; the
+# view side has none, because the slice applies no derate to the view.
 set clocks {}
 foreach {clock period} {clk_core 1111 clk_cfg 2222 clk_ref 10000} {
     if {[get_ports -quiet $clock] ne ""} {
@@ -147,6 +149,32 @@ set ports [lmap port [concat [all_inputs] [all_outputs]] {
     if {[get_full_name $port] in [dict keys $clocks]} continue
     get_full_name $port
 }]
+
+# The commands under the SDC's ruled title "On-chip variation", up to the
+# next ruled title
+proc apply_derates {file} {
+    set lines [split [read_text $file] \n]
+    set start [lsearch -exact $lines "# On-chip variation"]
+    if {$start < 0} {
+        error "$file has no On-chip variation section"
+    }
+    set section {}
+    foreach line [lrange $lines [expr {$start + 2}] end] {
+        if {[string match "# ----*" $line]} break
+        lappend section $line
+    }
+    set text [join $section \n]
+    if {![regexp {set_timing_derate} $text]} {
+        error "the On-chip variation section of $file sets no derate"
+    }
+    uplevel #0 $text
+    puts "derates: applied the On-chip variation section of $file"
+}
+
+set derates [expr {[info exists ::env(PORT_DERATES)] ? $::env(PORT_DERATES) : ""}]
+if {$derates ne "" && $side eq "flat"} {
+    apply_derates [file normalize $derates]
+}
 
 # ----------------------------------------------------------------------------
 # Parasitics
@@ -219,42 +247,60 @@ proc finite {value} {
     expr {[string is double -strict $value] && abs($value) < 1e9}
 }
 
-set result [open [file normalize $::env(PORT_RESULT)] w]
-dict for {clock period} $clocks {
-    set_input_delay 0 -clock $clock $data_inputs
-    set_output_delay 0 -clock $clock $outputs
+proc write_arcs {file} {
+    global clocks data_inputs outputs ports
+    set result [open [file normalize $file] w]
+    dict for {clock period} $clocks {
+        set_input_delay 0 -clock $clock $data_inputs
+        set_output_delay 0 -clock $clock $outputs
 
-    foreach port $data_inputs {
-        set name [get_full_name $port]
-        foreach rf {rise fall} {
-            set setup [get_property $port slack_max_$rf]
-            if {[finite $setup]} {
-                puts $result [format "setup\t%s\t%s\t%s\t%.3f" $name $clock $rf [expr {$period - $setup}]]
-            }
-            set hold [get_property $port slack_min_$rf]
-            if {[finite $hold]} {
-                puts $result [format "hold\t%s\t%s\t%s\t%.3f" $name $clock $rf [expr {-$hold}]]
+        foreach port $data_inputs {
+            set name [get_full_name $port]
+            foreach rf {rise fall} {
+                set setup [get_property $port slack_max_$rf]
+                if {[finite $setup]} {
+                    puts $result [format "setup\t%s\t%s\t%s\t%.3f" $name $clock $rf [expr {$period - $setup}]]
+                }
+                set hold [get_property $port slack_min_$rf]
+                if {[finite $hold]} {
+                    puts $result [format "hold\t%s\t%s\t%s\t%.3f" $name $clock $rf [expr {-$hold}]]
+                }
             }
         }
-    }
-    foreach port $outputs {
-        set name [get_full_name $port]
-        foreach rf {rise fall} {
-            set late [get_property $port slack_max_$rf]
-            if {[finite $late]} {
-                puts $result [format "late\t%s\t%s\t%s\t%.3f" $name $clock $rf [expr {$period - $late}]]
-            }
-            set early [get_property $port slack_min_$rf]
-            if {[finite $early]} {
-                puts $result [format "early\t%s\t%s\t%s\t%.3f" $name $clock $rf $early]
+        foreach port $outputs {
+            set name [get_full_name $port]
+            foreach rf {rise fall} {
+                set late [get_property $port slack_max_$rf]
+                if {[finite $late]} {
+                    puts $result [format "late\t%s\t%s\t%s\t%.3f" $name $clock $rf [expr {$period - $late}]]
+                }
+                set early [get_property $port slack_min_$rf]
+                if {[finite $early]} {
+                    puts $result [format "early\t%s\t%s\t%s\t%.3f" $name $clock $rf $early]
+                }
             }
         }
-    }
 
-    unset_input_delay -clock $clock $data_inputs
-    unset_output_delay -clock $clock $outputs
+        unset_input_delay -clock $clock $data_inputs
+        unset_output_delay -clock $clock $outputs
+    }
+    puts $result "ports\t[join $ports \t]"
+    return $result
 }
-puts $result "ports\t[join $ports \t]"
+
+# The same arcs without derates as well, where PORT_RESULT_UNDERATED asks
+# for them: the view flow moves each view arc by the difference
+if {[info exists ::env(PORT_RESULT_UNDERATED)] && $::env(PORT_RESULT_UNDERATED) ne ""} {
+    if {$derates eq "" || $side ne "flat"} {
+        error "PORT_RESULT_UNDERATED needs the flat side and PORT_DERATES"
+    }
+    set result [write_arcs $::env(PORT_RESULT)]
+    close $result
+    unset_timing_derate
+    set result [write_arcs $::env(PORT_RESULT_UNDERATED)]
+} else {
+    set result [write_arcs $::env(PORT_RESULT)]
+}
 
 # Insertion delay of each clock to the registers, for the record
 if {$side eq "flat"} {

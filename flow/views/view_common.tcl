@@ -89,7 +89,8 @@ proc check_annotation {} {
 
 # The flow SDC without its driving cells, which write_timing_model would
 # count into every arc (the clock port's too), and without the derates,
-# which the level that reads the view applies itself. A port under
+# which write_timing_model sets aside anyway. derate_view.py adds the
+# block's own to the written views afterwards. A port under
 # set_max_delay would get an arc without its register's setup time, and
 # without the clock latency where the bound ignores it, so the bounds on
 # scan_en, test_mode and the resets are left out as well and those ports
