@@ -409,8 +409,10 @@ bring-up is as follows:
 5. Let the LLC write the arrays, then set ``PATROL_CTRL.EN`` of each
    partition.
 
-A pause of ``clk_core`` loses no refresh slot while it is shorter than 8
-base intervals (512 us at 64 us). Rows that fall due during a pause are
+A pause of ``clk_core`` loses no refresh slot while the pause and the
+walkers' backlog when it starts together stay below 32,768 slots (8 base
+intervals, 512 us at 64 us). The backlog is below 16 slots once the walkers
+have caught up from any earlier pause. Rows that fall due during a pause are
 refreshed when the clock returns, late by up to the pause, so the base
 interval must leave that margin.
 

@@ -220,7 +220,9 @@ answers each request 1 to 32 cycles after ``ctl_req_valid``, with
 
 ``ctl_slot`` only moves forward. In one cycle it can advance by any amount
 from 0 to 32767 modulo 32768, and while ``clk_core`` runs at 900 MHz it
-advances by 0 or 1. It is 0 while the core domain is in reset.
+advances by 0 or 1. The walkers catch up only while the advance and their
+backlog together stay below 32768. It is 0 while the core domain is in
+reset.
 
 5. Demand path
 ==============
@@ -312,7 +314,9 @@ more its request is urgent. While ``clk_core`` runs without a pause, a due row
 is refreshed within 16 slots after ``ctl_slot`` has passed its position.
 Successive refreshes of a row whose class and base interval do not change are
 therefore ``2^k`` base intervals apart, within 16 slots. After a pause the
-walkers catch up at up to one row per cycle, with urgent priority.
+walkers catch up at up to one row per cycle, with urgent priority, while
+the advance of ``ctl_slot`` and the backlog together stay below 32768
+slots.
 
 A walker treats all rows as 1x until the reset sweep has ended (section
 9.1), and all rows of its sub-bank as 1x while the overflow flag of the
@@ -326,8 +330,9 @@ gets at least 0.85 of them in each partition.
 
 While ``PATROL_CTRL.EN`` is 1, a timer requests one patrol read every
 ``PATROL_INTERVAL`` cycles. Addresses advance column first, then row, then
-sub-bank, and wrap. ``PATROL_ADDR`` gives the next address. One patrol word
-is in progress at a time, and one timer tick that falls during it is kept and
+sub-bank, and wrap. A patrol word is in progress from its timer tick to its
+end. ``PATROL_ADDR`` gives the address of the word in progress, or of the
+next word when none is. One patrol word is in progress at a time, and one timer tick that falls during it is kept and
 served when it ends. A patrol command waits below demand until it has waited
 16 cycles, and then ranks above demand.
 
@@ -373,9 +378,10 @@ Cycle          Effect
 ============== ================================================================
 a + 5          Commit. The class-map word holds the row at 1x, and a correction
                report writes its log entry.
-a + 6          Walker decisions see the row at 1x. ``evt_fast_valid`` is 1 at
-               the partition pins if the row was not already 1x.
-               ``CORR_COUNT`` and ``LOG_WPTR`` include the entry.
+a + 6          Walker decisions see the row at 1x. ``CORR_COUNT`` and
+               ``LOG_WPTR`` include the entry.
+a + 7          ``evt_fast_valid`` is 1 at the partition pins if the row was
+               not already 1x.
 a + 9          Earliest refresh command of the row as 1x on the pins.
 ============== ================================================================
 
@@ -505,7 +511,9 @@ Offset Name             Type Reset      Domain     Content
 
 ``BASE_INTERVAL`` reads and writes pass a request and acknowledge handshake
 to the ``clk_ref`` domain, and a written value takes effect there in the
-next slot. ``PACE_PERIOD`` takes effect at once. Bits 16 and 17 of
+next slot. ``PACE_PERIOD`` takes effect at once. The fraction already paced
+is kept, so a lower value can first add up to old/new slots, one per cycle.
+Bits 16 and 17 of
 ``TIMEBASE_STATUS`` are both 0 from a core reset until the first valid sample
 of the time base, unless pacing has started.
 
@@ -522,7 +530,7 @@ Offset Name             Type Reset  Content
 0x004  PART_CLEAR       W1C  n/a    7:4 clear OVF, reads 0
 0x008  PATROL_CTRL      RW   0      0 EN
 0x00C  PATROL_INTERVAL  RW   64     15:0 cycles per patrol read, below 16 refused
-0x010  PATROL_ADDR      RO   0      Next patrol address: 17:16 bank, 15:4 row, 3:2 col
+0x010  PATROL_ADDR      RO   0      Address of the word in progress, or of the next word when none is: 17:16 bank, 15:4 row, 3:2 col
 0x014  UE_STATUS        RO   0      0 valid, 1 source (0 LLC, 1 patrol)
 0x018  UE_ADDR          RO   0      17:16 bank, 15:4 row, 3:2 col, 0 half
 0x01C  UE_SYNDROME      RO   0      7:0 syndrome
@@ -589,8 +597,8 @@ in flight gets SLVERR.
 
 After the reset, with cycle 1 the first cycle after it at the partition pins:
 
-* ECC reports are taken from cycle 1, and ``llc_req_ready`` can be 1 from
-  cycle 2. At the top, the LLC may treat a partition as out of reset from the
+* ECC reports are taken from cycle 2, and ``llc_req_ready`` is 1 from
+  cycle 3. At the top, the LLC may treat a partition as out of reset from the
   first cycle in which its ``llc_req_ready`` is 1.
 * The reset sweep writes all rows to 1x in cycles 1 to 128, and
   ``SWEEP_DONE`` is 1 no later than cycle 136. Until then all rows are
@@ -609,7 +617,8 @@ While ``rst_cfg_n`` is asserted, the slave accepts nothing and holds
 ``cfg_awready``, ``cfg_wready``, ``cfg_arready``, ``cfg_bvalid``,
 ``cfg_rvalid`` and ``cfg_irq`` at 0. ``PACE_PERIOD``, ``IRQ_STATUS`` and
 ``IRQ_ENABLE`` take their reset values, and the new ``PACE_PERIOD`` is used at
-once if the core side is pacing. ``BASE_INTERVAL``, the partition registers,
+once if the core side is pacing, with the fraction already paced kept
+(section 8.3). ``BASE_INTERVAL``, the partition registers,
 the class map, the UE log and the fast-row counts are unchanged, and
 ``ue_log`` keeps fetching. An entry pushed while ``IRQ_STATUS`` is in reset
 does not set bit 0, so software reads ``UE_LOG_STATUS`` after a configuration
@@ -843,7 +852,8 @@ outcomes are listed below.
      - All rows of the sub-bank are treated as 1x by the walkers and by
        ``CM_DATA`` reads already in the pipeline. The commit that found the
        buffer full is dropped and sends no ``evt_fast_delta``.
-       ``PART_STATUS.OVF[s]`` and ``evt_ovf_pending`` are set.
+       ``PART_STATUS.OVF[s]`` and ``evt_ovf_pending`` are set. A correction
+       report whose commit the overflow drops still appends its log entry.
    * - Reports to the sub-bank during the sweep
      - Taken as usual, with their log entries and UE capture. The row is 1x
        through the flag and stays 1x after the sweep.
@@ -857,7 +867,9 @@ outcomes are listed below.
        and ``FAST_COUNT`` includes them. ``OVF[s]`` and ``evt_ovf_pending``
        stay set until cleared through ``PART_CLEAR``.
    * - Software access to the sub-bank during the sweep
-     - SLVERR.
+     - SLVERR. A ``CM_DATA`` write that has not committed when its sub-bank
+       overflows gets SLVERR and changes nothing, and a read returns all 1x
+       or gets SLVERR.
    * - ``PART_CLEAR`` and a new overflow of the sub-bank in one cycle
      - ``OVF[s]`` stays set.
 

@@ -398,7 +398,7 @@ U0    Ingress register (the LLC report port is sampled into it)
 U1    Macro read at the word address, row[11:5]
 U2    Sub-bank multiplexer into a register
 U3    Merge: the row's field is set to 1x
-U4    Commit: the merged word is written
+U4    Commit: the merged word is written (a read writes nothing)
 ===== ==========================================================
 
 An LLC report presented on the pins in cycle ``a`` is in U0 in cycle
@@ -447,8 +447,9 @@ flag is set, walkers and software class reads treat every row of the
 sub-bank as 1x. The commits of that sub-bank behind the dropped one in U1 to
 U3, and every operation of the sub-bank that enters U0 while the flag is
 set, neither read nor commit, because the sweep turns their words to 1x
-after them. No log entry is written for an overflow. The status bit and the
-interrupt record it.
+after them. No log entry is written for an overflow. A correction report
+whose commit the overflow drops still appends its log entry. The status bit
+and the interrupt record it.
 
 The dirty buffer keeps its entries and drains as usual, and the sweep drops
 each entry when it writes its word. The sweep passes each of the 128 words
@@ -486,10 +487,10 @@ the change is 0.
 
 Software reads and writes a half word through ``CM_INDEX`` and ``CM_DATA``.
 A read passes the pipeline and returns the newest copy of the half word. A
-read already in the pipeline when its sub-bank overflows returns all 1x, and
-while a sub-bank's overflow sweep runs, software accesses to it get an
-error response. A write is a
-read-modify-write of the half word.
+``CM_DATA`` write that has not committed when its sub-bank overflows gets
+SLVERR and changes nothing, and a read returns all 1x or gets SLVERR. While a
+sub-bank's overflow sweep runs, software accesses to it get an error
+response. A write is a read-modify-write of the half word.
 
 The write guard holds the half word of the last ``CM_DATA`` read that was
 answered without error. It is tripped by any report that commits to that
@@ -509,8 +510,8 @@ sub-bank by reading each half word before writing it.
 
 When ``PATROL_CTRL.EN`` is 1, a timer requests one patrol read every
 ``PATROL_INTERVAL`` cycles (default 64). Patrol addresses advance column
-first, then row, then sub-bank, and wrap. Only one patrol word is in
-progress at a time. One timer tick during that time is kept and served
+first, then row, then sub-bank, and wrap. A patrol word is in progress from
+its timer tick to its end, and only one is in progress at a time. One timer tick during that time is kept and served
 when the word ends; further ticks are lost.
 Clearing ``PATROL_CTRL.EN`` clears the timer and the kept tick, and a word
 already in progress finishes. A new ``PATROL_INTERVAL`` takes effect at the
@@ -679,7 +680,7 @@ Offset Name             Type Reset  Content
 0x004  PART_CLEAR       W1C  --     7:4 clear OVF
 0x008  PATROL_CTRL      RW   0      0 EN
 0x00C  PATROL_INTERVAL  RW   64     15:0 cycles per patrol read; below 16 refused
-0x010  PATROL_ADDR      RO   0      Next patrol address: 17:16 bank, 15:4 row, 3:2 col
+0x010  PATROL_ADDR      RO   0      Address of the word in progress, or of the next word when none is: 17:16 bank, 15:4 row, 3:2 col
 0x014  UE_STATUS        RO   0      0 valid, 1 source (0 LLC, 1 patrol)
 0x018  UE_ADDR          RO   0      17:16 bank, 15:4 row, 3:2 col, 0 half
 0x01C  UE_SYNDROME      RO   0      7:0 syndrome
