@@ -435,7 +435,10 @@ fetch reads ``UE_STATUS`` and stops there if its valid bit is 0, then reads
 It then pushes one entry into the 8-entry UE log, sets ``IRQ_STATUS[0]`` and
 copies ``UE_TOTAL`` into ``UE_COUNT[p]``. A fetch step that gets an error
 response ends the fetch without an entry, and a new fetch starts while
-``evt_ue_pending`` is 1. When the log is full, the new entry is lost and
+``evt_ue_pending`` is 1. A software write to ``UE_CLEAR`` of the partition
+that takes the register path after the fetch's ``UE_STATUS`` read and before
+the fetch's own ``UE_CLEAR`` ends the fetch in the same way, without its
+``UE_CLEAR``. Each entry therefore holds the details of one captured error. When the log is full, the new entry is lost and
 ``IRQ_STATUS[1]`` is set. Entries leave through ``UE_LOG_HEAD`` and
 ``UE_LOG_POP`` in the order they were pushed.
 
@@ -593,7 +596,9 @@ retained across a core reset.
 An assertion in mid-traffic drops the demand queue, the reads in flight
 (their responses are not sent), the reports in the update pipeline (no
 commit and no log entry) and the patrol word in progress. A register access
-in flight gets SLVERR.
+in flight gets SLVERR. ``llc_req_ready`` is 0 from the cycle after the one
+in which ``rst_core_n`` is first 0 at the partition pin, which is the
+partition's first cycle in reset, so no request is accepted in that cycle.
 
 After the reset, with cycle 1 the first cycle after it at the partition pins:
 
@@ -921,6 +926,11 @@ The outcomes are listed below.
    * - Software writes ``UE_CLEAR`` before the fetch reads the capture
      - The details do not reach the UE log. ``UE_TOTAL`` still counts the
        error, and ``UE_COUNT[p]`` catches up at the next fetch.
+   * - Software writes ``UE_CLEAR`` after the fetch's ``UE_STATUS`` read and
+       before the fetch's own ``UE_CLEAR``
+     - The fetch ends without an entry and without its ``UE_CLEAR``, and a
+       new fetch starts while ``evt_ue_pending`` is 1. An error captured
+       after the software write gets its own entry.
    * - Fetch finds ``UE_STATUS`` valid at 0 (a stale pending level)
      - No entry is pushed.
    * - No response within 64 cycles

@@ -65,7 +65,10 @@ count and the event levels of the western partitions pass the same
 repeater, so a western partition sees its register requests and slot count
 in the same cycle relative to its own reset as an eastern one. A partition
 registers its reset pin once before it reaches its units, so its logic
-enters and leaves reset one cycle after the pin does.
+enters and leaves reset one cycle after the pin does. When ``rst_core_n``
+falls at the top pin in cycle 0, the top's core-side logic is in reset from
+cycle 0, the eastern partitions' logic from cycle 2 and the western
+partitions' logic from cycle 3.
 
 The table below gives the release of each level after ``rst_core_n`` has
 been high at the pin for the two cycles of the synchronizer.
@@ -582,7 +585,9 @@ Each reset asserted alone behaves as follows.
   partitions enter and leave reset one cycle after the eastern ones (2.2).
   No ``llc_`` or ``bank_`` port of a partition accepts a transfer while that
   partition is in reset, and register accesses that reach the core side get
-  SLVERR. An LLC report to a partition is honoured from the first cycle
+  SLVERR. The ``llc_req_ready`` flip-flop takes the partition's reset pin as
+  well as its registered reset, so ``llc_req_ready`` is 0 from the first
+  cycle of the partition's reset. An LLC report to a partition is honoured from the first cycle
   after reset in which that partition's ``llc_req_ready`` is 1, and one sent
   earlier may be dropped.
 * ``rst_cfg_n``: the AXI4-Lite slave and the ``clk_cfg`` registers return
