@@ -248,14 +248,20 @@ module rsc_tb;
   int     errors;
   bit     judge_core;
   logic [15:0] core_low;
+  bit          core_mid_low;
+  logic [7:0]  core_taken_low;
+  longint      core_taken_fall;
   logic [63:0] random_state;
 
   initial begin
-    cyc          = 0;
-    errors       = 0;
-    judge_core   = 1'b0;
-    core_low     = 16'hFFFF;
-    random_state = 64'h2545_F491_4F6C_DD1D;
+    cyc             = 0;
+    errors          = 0;
+    judge_core      = 1'b0;
+    core_low        = 16'hFFFF;
+    core_mid_low    = 1'b1;
+    core_taken_low  = 8'hFF;
+    core_taken_fall = 0;
+    random_state    = 64'h2545_F491_4F6C_DD1D;
   end
 
   always @(posedge clk_core)
@@ -984,6 +990,11 @@ module rsc_tb;
   bit           ready_wait     [PARTS];
   bit           ready_before   [PARTS];
   int           ready_offset   [PARTS];
+  longint       ready_fault_cycle [PARTS];
+  bit           ready_fault_taken [PARTS];
+  int           ready_reset_faults;
+  int           ready_part_faults;
+  int           ready_entries;
 
   initial begin
     for (int part = 0; part < part_count; part++) begin
@@ -1018,6 +1029,8 @@ module rsc_tb;
       ready_wait[part]         = 1'b0;
       ready_before[part]       = 1'b0;
       ready_offset[part]       = -1;
+      ready_fault_cycle[part]  = -1;
+      ready_fault_taken[part]  = 1'b0;
       for (int local_bank = 0; local_bank < bound(4); local_bank++)
         overflow_status[part][local_bank] = 1'b0;
     end
@@ -1040,6 +1053,9 @@ module rsc_tb;
     core_release_cycle = 0;
     core_release_ps    = 0;
     core_fall_cycle    = 0;
+    ready_reset_faults = 0;
+    ready_part_faults  = 0;
+    ready_entries      = 0;
     llc_req_valid      = '0;
     llc_req_write      = '0;
     llc_req_bank       = '0;
@@ -1130,8 +1146,18 @@ module rsc_tb;
   // Monitor of the core-side ports
   // ==========================================================================
 
+  // The reset tasks change rst_core_n in the time step of a rising edge,
+  // where the simulator may show the new level to the bench before the
+  // design's flip-flops have taken the old one. The level at the falling edge
+  // is the one that the flip-flops take at the next rising edge.
+  always @(negedge clk_core)
+    core_mid_low = !rst_core_n;
+
   always @(posedge clk_core) begin
-    core_low = {core_low[14:0], !rst_core_n};
+    core_low       = {core_low[14:0], !rst_core_n};
+    core_taken_low = {core_taken_low[6:0], core_mid_low};
+    if (core_taken_low[0] && !core_taken_low[1])
+      core_taken_fall = cyc;
     if (judge_core) begin
       if (core_low[0] && !core_low[1])
         core_reset_seen();
@@ -1146,6 +1172,8 @@ module rsc_tb;
         ready_before[part] = llc_req_ready[part];
         monitor_partition(part);
       end
+      if (core_taken_low[4] && !core_taken_low[3])
+        ready_faults_report();
       backlog_checks();
       if (rst_cfg_n && irq_enable == '0 && cfg_irq && now_ps() - irq_enable_ps > 20_000 && !irq_reported) begin
         fail("cfg_irq high with IRQ_ENABLE at 0");
@@ -1218,6 +1246,52 @@ module rsc_tb;
   // partitions, so the ports are held to it from this many cycles on
   localparam int RESET_REACH = 8;
 
+  // Cycles from the fall of rst_core_n to the first reset cycle of a
+  // partition's logic: its channel stage and its own reset register, and in
+  // the west the repeater as well ("Friarbird-RSC specification", section 2.2)
+  function automatic int reset_entry(int part);
+    return part < 4 ? 3 : 2;
+  endfunction
+
+  // First cycle of each reset in which a partition's ready is high with its
+  // logic in reset
+  function automatic void ready_fault(int part);
+    if (ready_fault_cycle[part] >= 0)
+      return;
+    ready_fault_cycle[part] = cyc;
+    ready_fault_taken[part] = offering[part];
+    ready_part_faults++;
+  endfunction
+
+  // One line per reset, once the last partition has left its check window;
+  // the first few resets are reported one by one and the rest in a sum
+  function automatic void ready_faults_report();
+    string line;
+    line = "";
+    for (int part = 0; part < part_count; part++) begin
+      longint first;
+      string  taken;
+      if (ready_fault_cycle[part] < 0)
+        continue;
+      first = core_taken_fall + longint'(reset_entry(part));
+      taken = "";
+      if (ready_fault_taken[part])
+        taken = ", request accepted";
+      if (line != "")
+        line = {line, ","};
+      line = {line, $sformatf(" partition %0d in cycle %0d (reset cycle %0d%s)", part, ready_fault_cycle[part],
+                              ready_fault_cycle[part] - first + 1, taken)};
+      ready_fault_cycle[part] = -1;
+      ready_fault_taken[part] = 1'b0;
+    end
+    if (line == "")
+      return;
+    ready_reset_faults++;
+    if (ready_reset_faults <= 12)
+      fail($sformatf("rst_core_n low from cycle %0d, llc_req_ready high with the partition in reset:%s",
+                     core_taken_fall, line));
+  endfunction
+
   function automatic void monitor_partition(int part);
     logic [3:0] commands;
     bit         quiet;
@@ -1230,6 +1304,13 @@ module rsc_tb;
     // Ready from reset
     if (&core_low[RESET_REACH+1:1] && llc_req_ready[part])
       fail($sformatf("partition %0d llc_req_ready high in or just after reset", part));
+
+    // Ready from the partition's own reset entry
+    if (core_taken_low[reset_entry(part)] && llc_req_ready[part])
+      ready_fault(part);
+    if (core_taken_low[reset_entry(part) - 1] && !core_taken_low[reset_entry(part)] && llc_req_ready[part] &&
+        offering[part])
+      ready_entries++;
 
     if ($countones(commands) > 1)
       fail($sformatf("partition %0d issued %0d bank commands in one cycle", part, $countones(commands)));
@@ -2135,6 +2216,9 @@ module rsc_tb;
                      late_rows, real'(late_worst_ps) / 1.0e6, late_worst_bank, late_worst_row));
     check_deadlines();
     check_walkers();
+    if (ready_reset_faults > 12)
+      fail($sformatf("%0d core resets in all had llc_req_ready high with a partition in reset, %0d partitions in all",
+                     ready_reset_faults, ready_part_faults));
     note($sformatf("requests %0d, responses %0d, patrol reads %0d, refreshes %0d, rows skipped %0d",
                    total(accepted_count), total(response_count), total(patrol_reads), sum_banks(refresh_count),
                    sum_banks(skipped_rows)));
@@ -2504,6 +2588,7 @@ module rsc_tb;
     timebase_read(value);
 
     quiesce();
+    saturated_reset_check();
     walker_start_check();
     settle_after_reset();
     minimum_reset_check();
@@ -2514,6 +2599,34 @@ module rsc_tb;
     for (int part = 0; part < part_count; part++)
       correction_log_check(part, 6);
     finish_bench();
+  endtask
+
+  // Core resets at six points of a saturating demand stream on every
+  // partition. Each stream starts from an empty queue a few cycles before
+  // the pin falls, so every queue has room as its partition enters reset,
+  // and the offered request stays on the pins through the release.
+  localparam int STREAM_RESETS = 6;
+
+  task automatic saturated_reset_check();
+    int lead [STREAM_RESETS] = '{2, 7, 13, 20, 29, 40};
+    int entries_before;
+    int faults_before;
+
+    note("core resets in a saturating demand stream");
+    entries_before = ready_entries;
+    faults_before  = ready_part_faults;
+    for (int trial = 0; trial < bound(STREAM_RESETS); trial++) begin
+      for (int part = 0; part < part_count; part++)
+        llc_mode[part] = LLC_SATURATE;
+      wait_cycles(lead[trial]);
+      core_reset_assert();
+      wait_cycles(9 + trial);
+      core_reset_release();
+      settle_after_reset();
+      quiesce();
+    end
+    note($sformatf("%0d of %0d partitions entered reset with llc_req_ready high and a request offered, %0d with llc_req_ready high in reset",
+                   ready_entries - entries_before, STREAM_RESETS * PARTS, ready_part_faults - faults_before));
   endtask
 
   // Core resets released at twelve phases of the slot count, two cycles
@@ -3186,6 +3299,194 @@ module rsc_tb;
       fail($sformatf("partition %0d row 6 column %0d does not hold the demand data", part, col));
   endtask
 
+  // Software UE_CLEAR of one partition against the top's fetch of a single
+  // fatal report, issued 0 to 160 cycles after the report so that some land
+  // between the steps of the fetch. Each trial starts with the capture and
+  // the UE log empty, and must end with the report's own entry or none.
+  localparam int CLEAR_TRIALS = 81;
+  localparam int CLEAR_STEP   = 2;
+
+  logic [31:0] ue_taken [$];
+  int          ue_race_faults;
+
+  initial
+    ue_race_faults = 0;
+
+  function automatic logic [31:0] ue_entry(int part, int bank, int row, bit half, logic [7:0] syndrome);
+    return {3'd0, syndrome, half, 2'd0, 12'(row), 2'(bank), 1'b0, 3'(part)};
+  endfunction
+
+  // The first few faults of each task are reported one by one and the rest in a sum
+  function automatic void ue_race_fault(string message);
+    ue_race_faults++;
+    if (ue_race_faults <= 12)
+      fail(message);
+  endfunction
+
+  // Waits for the capture to empty and the fetch to end, then pops the UE log
+  task automatic ue_log_take(int part);
+    logic [31:0] data;
+    logic [31:0] head;
+    int          tries;
+
+    ue_taken.delete();
+    tries = 0;
+    forever begin
+      reg_read(part_address(part, UE_STATUS), data);
+      if (!data[0])
+        break;
+      tries++;
+      if (tries > 8) begin
+        fail($sformatf("partition %0d UE_STATUS still valid after %0d reads 64 cycles apart", part, tries));
+        reg_write(part_address(part, UE_CLEAR), 32'd0);
+        break;
+      end
+      wait_cycles(64);
+    end
+    wait_cycles(96);
+
+    reg_read(UE_LOG_STATUS, data);
+    for (int entry = 0; entry < int'(data[3:0]); entry++) begin
+      reg_read(UE_LOG_HEAD, head);
+      ue_taken.push_back(head);
+      reg_write(UE_LOG_POP, 32'd0);
+    end
+    reg_expect(UE_LOG_STATUS, 32'hF, 32'd0, "UE_LOG_STATUS after popping");
+    ue_expect[part].delete();
+  endtask
+
+  task automatic ue_clear_sweep();
+    int own;
+    int none;
+    int other;
+
+    note("software UE_CLEAR during the UE log fetch");
+    ue_race_faults = 0;
+    own            = 0;
+    none           = 0;
+    other          = 0;
+    for (int trial = 0; trial < bound(CLEAR_TRIALS); trial++) begin
+      int          part;
+      int          bank;
+      int          row;
+      bit          half;
+      logic [7:0]  syndrome;
+      int          delay;
+      longint      report_cycle;
+      logic [31:0] expected;
+
+      part     = trial % PARTS;
+      bank     = 1 + trial % 3;
+      row      = 1 + (trial * 149) % 4095;
+      half     = 1'((trial / 3) % 2);
+      syndrome = 8'(1 + (trial * 53) % 255);
+      delay    = CLEAR_STEP * trial;
+      expected = ue_entry(part, bank, row, half, syndrome);
+
+      report_cycle = cyc + 4;
+      plan_report(part, report_cycle, bank, row, half, syndrome, 1'b1);
+      while (cyc < report_cycle + delay)
+        @(posedge clk_core);
+      reg_write(part_address(part, UE_CLEAR), 32'd0);
+      ue_log_take(part);
+
+      if (ue_taken.size() == 0)
+        none++;
+      else if (ue_taken.size() == 1 && ue_taken[0] == expected)
+        own++;
+      else begin
+        other++;
+        foreach (ue_taken[index])
+          if (ue_taken[index] != expected || index > 0)
+            ue_race_fault($sformatf("partition %0d UE log entry 0x%08h after a UE_CLEAR issued %0d cycles after its fatal report, expected 0x%08h or no entry",
+                                    part, ue_taken[index], delay, expected));
+      end
+    end
+    note($sformatf("UE_CLEAR issued 0 to %0d cycles after a fatal report: %0d trials with the report's entry, %0d with no entry, %0d with another entry",
+                   CLEAR_STEP * (CLEAR_TRIALS - 1), own, none, other));
+    if (ue_race_faults > 12)
+      fail($sformatf("%0d wrong UE log entries in all after a software UE_CLEAR", ue_race_faults));
+  endtask
+
+  // A second fatal report to the same partition a few cycles after the
+  // software UE_CLEAR has been answered. The capture is then empty, so the
+  // second report is captured and must reach the log with its own details,
+  // while the first one's entry may be there or not.
+  task automatic ue_clear_second_report();
+    int delays [4] = '{4, 8, 12, 16};
+    int both;
+    int second_only;
+    int wrong;
+    int trial;
+
+    note("second fatal report after a software UE_CLEAR during the fetch");
+    ue_race_faults = 0;
+    both           = 0;
+    second_only    = 0;
+    wrong          = 0;
+    trial          = 0;
+    for (int step = 0; step < bound(4); step++)
+      for (int gap = 0; gap < bound(9); gap += 3) begin
+        int          part;
+        int          bank;
+        int          row;
+        bit          half;
+        logic [7:0]  syndrome;
+        longint      report_cycle;
+        int          second_bank;
+        logic [31:0] first;
+        logic [31:0] second;
+        bit          first_seen;
+        bit          second_seen;
+
+        part        = (3 * trial + 1) % PARTS;
+        bank        = 1 + trial % 3;
+        second_bank = 1 + (trial + 1) % 3;
+        row         = 16 + 97 * trial;
+        half        = 1'(trial % 2);
+        syndrome    = 8'(8'h21 + 8'(11 * trial));
+        first       = ue_entry(part, bank, row, half, syndrome);
+        second      = ue_entry(part, second_bank, row + 1024, !half, ~syndrome);
+        trial++;
+
+        report_cycle = cyc + 4;
+        plan_report(part, report_cycle, bank, row, half, syndrome, 1'b1);
+        while (cyc < report_cycle + delays[step])
+          @(posedge clk_core);
+        reg_write(part_address(part, UE_CLEAR), 32'd0);
+        plan_report(part, cyc + 2 + gap, second_bank, row + 1024, !half, ~syndrome, 1'b1);
+        wait_cycles(4 + gap);
+        ue_log_take(part);
+
+        first_seen  = 1'b0;
+        second_seen = 1'b0;
+        foreach (ue_taken[index]) begin
+          if (ue_taken[index] == first && !first_seen)
+            first_seen = 1'b1;
+          else if (ue_taken[index] == second && !second_seen)
+            second_seen = 1'b1;
+          else begin
+            wrong++;
+            ue_race_fault($sformatf("partition %0d UE log entry 0x%08h is neither report's own: 0x%08h, UE_CLEAR issued %0d cycles after it, then 0x%08h sent %0d cycles after the UE_CLEAR was answered",
+                                    part, ue_taken[index], first, delays[step], second, gap + 2));
+          end
+        end
+        if (!second_seen) begin
+          wrong++;
+          ue_race_fault($sformatf("partition %0d no UE log entry 0x%08h for a second fatal report sent %0d cycles after the UE_CLEAR was answered, UE_CLEAR issued %0d cycles after the first report 0x%08h",
+                                  part, second, gap + 2, delays[step], first));
+        end
+        else if (first_seen)
+          both++;
+        else
+          second_only++;
+      end
+    note($sformatf("second fatal report after a UE_CLEAR: %0d trials, %0d with both entries, %0d with the second alone, %0d faults",
+                   trial, both, second_only, wrong));
+    if (ue_race_faults > 12)
+      fail($sformatf("%0d wrong or missing UE log entries in all around a second fatal report", ue_race_faults));
+  endtask
+
   task automatic test_errors();
     logic [143:0] demand_data;
     int           busy;
@@ -3381,6 +3682,12 @@ module rsc_tb;
     ue_count_check();
     reg_write(IRQ_STATUS, 32'h1);
     reg_expect(IRQ_STATUS, 32'h3, 32'h0, "IRQ_STATUS after clearing");
+
+    // Software UE_CLEAR against the fetch, with the LLC ports quiet
+    quiesce();
+    reg_expect(UE_LOG_STATUS, 32'hF, 32'd0, "UE_LOG_STATUS before the UE_CLEAR trials");
+    ue_clear_sweep();
+    ue_clear_second_report();
 
     quiesce();
     for (int part = 0; part < part_count; part++) begin
