@@ -17,7 +17,7 @@ sub-banks. It contains eight hardened partitions ``rsc_part`` in one row,
 and registers are specified in "Friarbird-RSC interface".
 
 The partition views of this release are written from the ECO database of
-run B14P and the top views from the ECO database of run B14T, after the
+run B15P and the top views from the ECO database of run B15T, after the
 hold round of the top's ECO stage. The sign-off state of each level is
 given in the README and in the release notes. Figures that rest on the
 SRAM macros, which have a typical view only, are estimates.
@@ -64,8 +64,8 @@ The sources of the delivered views are listed below.
 ========= ================================== ================================= ================
 Level     Database                           Parasitics                        Written by
 ========= ================================== ================================= ================
-rsc_part  ECO stage of B14P                  Sign-off extraction of that stage ``views-part``
-rsc_top   ECO hold round of B14T             Sign-off extraction of that stage ``views-top``
+rsc_part  ECO stage of B15P                  Sign-off extraction of that stage ``views-part``
+rsc_top   ECO hold round of B15T             Sign-off extraction of that stage ``views-top``
 ========= ================================== ================================= ================
 
 The sign-off configuration of each level lists the committed views under
@@ -134,8 +134,8 @@ corner.
 ========= =============== =============== =====================================
 Level     Width (um)      Height (um)     Source
 ========= =============== =============== =====================================
-rsc_part  107.892         110.160         ``rsc_part.lef``, B14P
-rsc_top   932.256         130.140         ``rsc_top.lef``, B14T
+rsc_part  107.892         110.160         ``rsc_part.lef``, B15P
+rsc_top   932.256         130.140         ``rsc_top.lef``, B15T
 ========= =============== =============== =====================================
 
 3.2 Pin order view
@@ -151,7 +151,7 @@ lower-left corner. Supply pins are not listed.
 -----------------
 
 The signal pins of each edge are counted below by layer, from the pin
-order views of B14P and B14T (``scripts/view_figures.py``). The west edges
+order views of B15P and B15T (``scripts/view_figures.py``). The west edges
 have no pins.
 
 ========= ====== ========= ========= ========= ========= =========
@@ -213,17 +213,18 @@ edge at each pin is listed below per corner.
 ====================== ============ ============ ============ =========================
 Clock                  Slow (ps)    Typical (ps) Fast (ps)    Run
 ====================== ============ ============ ============ =========================
-clk_core               601.0        464.1        387.6        B14T
-clk_cfg                561.3        413.5        326.7        B14T
-clk_ref                539.6        398.8        315.8        B14T
-clk_core in rsc_part   258.4        196.5        162.4        B14P
+clk_core               585.8        449.4        373.1        B15T
+clk_cfg                558.4        411.5        325.2        B15T
+clk_ref                545.1        402.1        317.8        B15T
+clk_core in rsc_part   249.8        187.4        152.9        B15P
 ====================== ============ ============ ============ =========================
 
 The figures are printed by ``make timing-model-check`` and
 ``make timing-model-check-part``, which also give the range of the
 arrivals. At the slow corner the top's ``clk_core`` registers, partitions
-included, arrive between 457.2 and 667.5 ps, and the partition's own registers between
-134.3 and 306.2 ps after its pin. The partition's input port registers
+included, arrive between 433.2 and 672.1 ps, and the partition's own
+registers between 127.3 and 302.1 ps after its pin. The arrivals are timed
+with the sign-off derates, as the views are written. The partition's input port registers
 are the early ones, clocked ahead of its tree's root. The Liberty views give the insertion delay of each clock pin as
 its early and late clock tree paths.
 
@@ -278,8 +279,9 @@ shift period. The slice must do the same, because their Liberty arcs are
 timed against one core period.
 
 The worst Liberty arcs of each group at the slow and fast corners are
-listed below, from the views of B14T as ``make signoff`` writes them at
-commit 4597d63 (``scripts/view_figures.py``). They count from an ideal
+listed below, from the views of B15T as ``make signoff`` writes them at
+commit c2b7310 (``scripts/view_figures.py``). The views hold the block's
+on-chip variation (section 2.3). They count from an ideal
 edge at the clock pin, so they include the insertion delay of section 4.2.
 A negative setup lets the data arrive that long after the clock edge at
 the pin. Clock to out is read at the group's load: the latest from the
@@ -289,12 +291,12 @@ late view, and the earliest from the early view.
 Group            View    Setup (ps)   Hold (ps)    Clock to out  Clock to out
                                                    late (ps)     early (ps)
 ================ ======= ============ ============ ============= =============
-``bank_``        slow    -147.6       495.6        1005.2        698.5
-``bank_``        fast    -135.3       320.9        592.6         438.0
-``llc_``         slow    -190.7       496.0        855.4         711.5
-``llc_``         fast    -152.0       320.4        513.4         438.1
-``cfg_``         slow    -175.6       471.4        910.7         658.9
-``cfg_``         fast    -145.0       283.6        510.8         376.7
+``bank_``        slow    -119.8       515.4        1012.6        647.6
+``bank_``        fast    -116.4       331.8        586.4         398.6
+``llc_``         slow    -139.9       516.5        853.5         671.5
+``llc_``         fast    -126.4       331.7        514.2         410.1
+``cfg_``         slow    -136.9       499.4        906.0         620.8
+``cfg_``         fast    -123.7       299.1        510.8         355.4
 ================ ======= ============ ============ ============= =============
 
 6. Accuracy of the timing views
@@ -306,29 +308,29 @@ netlists of the top and the partitions with the sign-off SPEF of each. Both
 sessions have ideal clock edges at the pins, the sign-off loads and inputs
 that switch with an ideal edge. The flat session takes the on-chip
 variation section of the level's SDC, as sign-off does, and the view
-session takes no derate, as the slice applies none to the views' arcs. An arc may lie 10 ps from flat
-timing. That is 2.2% of the 445 ps bank budget and a third of the 33 ps
+session takes no derate, as the slice applies none to the views' arcs. An
+arc may lie 10 ps from flat timing. That is 2.2% of the 445 ps bank budget and a third of the 33 ps
 setup uncertainty. ``make timing-model-check-part`` does the same for the
 partition alone. Both read the late view for the maximum analysis and the
-early view for the minimum analysis. The results for the views of B14P and
-B14T, as ``make signoff`` writes them at commit 4597d63, are listed below.
+early view for the minimum analysis. The results for the views of B15P and
+B15T, as ``make signoff`` writes them at commit c2b7310, are listed below.
 
 ========= ======= ====== ============ ============ ============ ============ ========
 Level     Corner  Arcs   Setup (ps)   Hold (ps)    Late (ps)    Early (ps)   Result
 ========= ======= ====== ============ ============ ============ ============ ========
-rsc_part  slow    6,808  0.0          0.0          4.0          0.0          pass
+rsc_part  slow    6,808  0.0          0.0          3.9          0.0          pass
 rsc_part  typical 6,808  0.0          0.0          4.7          0.0          pass
 rsc_part  fast    6,808  0.0          0.0          5.3          0.0          pass
-rsc_top   slow    51,475 0.0          0.0          5.7          0.0          pass
-rsc_top   typical 51,475 0.0          0.0          6.7          0.0          pass
-rsc_top   fast    51,475 0.0          0.0          7.5          0.0          pass
+rsc_top   slow    51,475 0.0          0.0          4.1          0.0          pass
+rsc_top   typical 51,475 0.0          0.0          5.0          0.0          pass
+rsc_top   fast    51,475 0.0          0.0          5.9          0.0          pass
 ========= ======= ====== ============ ============ ============ ============ ========
 
 Each column gives the largest difference of the view from flat timing, in
 the direction that is optimistic for the slice. Input setup and hold agree
 with flat timing within 0.1 ps at both levels. The clock-to-output arcs of
-both views lie up to 7.5 ps below flat timing, the worst on the
-partition's ``evt_ue_pending`` and the top's ``scan_out[103]``, because
+both views lie up to 5.9 ps below flat timing, the worst on the
+partition's ``evt_ue_pending`` and the top's ``scan_out[96]``, because
 the view takes the output's load table from the first arc of its driver, while flat timing uses the arc
 that the path takes. That is optimistic for setup in the late view and
 pessimistic for hold in the early view. The views have two further limits:
@@ -433,7 +435,7 @@ Chains         Registers                        Clock     Pins
 ============== ================================ ========= ======================================
 
 The chains hold 47,687 flip-flops, as listed below from the scan shift
-simulation of B14P's and B14T's netlists (``make scan-shift-top``). A load of the
+simulation of B15P's and B15T's netlists (``make scan-shift-top``). A load of the
 longest chain takes 475 shift cycles, 4.75 us at 100 MHz. ASAP7's scan
 flip-flop has only an inverting output, so each chain is either true or
 inverted from ``scan_in`` to ``scan_out``, as its netlist gives it. The
@@ -463,7 +465,7 @@ the top grid, which runs on M8 and M9 and joins the partitions' M6 supply
 pins through M7. There are 148 upright straps of each rail, 2.0 um wide,
 over the full height of the block. Each rail's straps stand 6.264 um apart,
 the first VSS strap centred 4.926 um and the first VDD strap 7.926 um from
-the west edge (``rsc_top.lef``, B14T). The partition's supply pins are 21
+the west edge (``rsc_top.lef``, B15T). The partition's supply pins are 21
 level M6 straps of each rail, 0.288 um wide and 5.4 um apart.
 
 9.2 Supply points and IR drop
@@ -478,8 +480,8 @@ the drop of the slice's own grid comes on top of it.
 =========== ======= ========= ===================================== ======
 Level       Share   mV        Measured, VDD / VSS                   Run
 =========== ======= ========= ===================================== ======
-Partition   1.0%    7.00      0.244% / 0.240% (1.70 / 1.68 mV)      B14P
-Top grid    1.5%    10.50     0.442% / 0.565% (3.09 / 3.96 mV)      B14T
+Partition   1.0%    7.00      0.247% / 0.262% (1.73 / 1.83 mV)      B15P
+Top grid    1.5%    10.50     0.465% / 0.575% (3.26 / 4.02 mV)      B15T
 =========== ======= ========= ===================================== ======
 
 There are 576 supply points for each rail, three on each M9 strap under

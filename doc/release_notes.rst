@@ -12,10 +12,24 @@ Release 1.2 (candidate)
 1.2.1 What changed
 ------------------
 
-Release 1.2 recovers hold buffers and clock power at both levels. The RTL,
-the constraints of the sign-off modes, the floorplans, the pins and the die
-areas are those of release 1.1. Both levels are rebuilt with the following
-changes to the flow ("R15 Hold-buffer and clock power recovery"):
+Release 1.2 recovers hold buffers and clock power at both levels and mends
+two faults of the RTL. The constraints of the sign-off modes, the
+floorplans, the pins and the die areas are those of release 1.1.
+
+The RTL changes are these ("R16 Reset window, UE fetch and derated timing
+views"):
+
+* A partition's ``llc_req_ready`` flip-flop takes the ``rst_core_n`` pin as
+  well as the registered reset, so ready is 0 from the partition's first
+  cycle in reset. Release 1.1 accepted and lost a request offered in that
+  cycle.
+* ``ue_log`` drops a fetch, without its own ``UE_CLEAR`` and without an
+  entry, when a software write to ``UE_CLEAR`` of the same partition takes
+  the register path after the fetch's ``UE_STATUS`` read. Release 1.1
+  could push an entry with zeroed fields or with the fields of two errors,
+  and could erase an error captured after the software clear.
+
+The flow changes are these ("R15 Hold-buffer and clock power recovery"):
 
 * The clock trees of both levels are built from BUFx4 to BUFx12f instead of
   BUFx24 (``PART_TREE`` and ``TOP_TREE``, now ``early`` by default).
@@ -29,6 +43,9 @@ changes to the flow ("R15 Hold-buffer and clock power recovery"):
   together.
 * The ECO's repair round at each level first takes out the hold buffers
   that have hold slack to spare on the sign-off extraction.
+* The hand-off timing views carry the block's own on-chip variation, and
+  the timing-model check compares them with flat timing under the sign-off
+  derates (integration datasheet, section 2.3).
 
 The instances of both levels by kind (``make instance-count``) and the
 power split of sign-off's power check are listed below for both releases.
@@ -37,86 +54,75 @@ power split of sign-off's power check are listed below for both releases.
 Item               rsc_part   rsc_part   rsc_top    rsc_top
                    1.1        1.2        1.1        1.2
 ================== ========== ========== ========== ==========
-Run                B11P       B14P       B11T       B14T
+Run                B11P       B15P       B11T       B15T
 Sequential         5,697      5,697      2,117      2,117
-Clock cells        1,184      1,033      550        585
-Hold buffers       2,422      1,040      742        1,003
-Repeaters          3,017      3,017      14,427     14,455
-Other logic        20,423     20,423     5,450      5,450
+Clock cells        1,184      1,046      550        573
+Hold buffers       2,422      867        742        529
+Repeaters          3,017      3,013      14,427     14,413
+Other logic        20,423     20,423     5,450      5,464
 Macros, partitions 5          5          8          8
-Total              32,748     31,215     23,294     23,618
+Total              32,748     31,051     23,294     23,104
 Taps / fill        1,470 /    1,470 /    9,041 /    9,041 /
-                   39,037     40,585     83,025     83,799
-Power (mW)         29.58      27.69      243.2      227.27
+                   39,037     40,512     83,025     83,321
+Power (mW)         29.58      27.66      243.2      227.00
 Macros (mW)        20.25      20.25      --         --
-Clock network (mW) 4.23       2.36       3.39       2.48
+Clock network (mW) 4.23       2.39       3.39       2.46
 Registers (mW)     3.21       3.20       1.66       1.66
-Logic (mW)         1.89       1.88       1.51       1.66
+Logic (mW)         1.89       1.81       1.51       1.60
 ================== ========== ========== ========== ==========
 
 The top's power includes its eight partitions, and its split is of its own
-cells. Over the block, release 1.2 holds 8 x 1,040 + 1,003 = 9,323 hold
-buffers against release 1.1's 20,118, and takes 8 x 7.43 + 5.79 =
-65.2 mW of workload power outside the macros against 81.2 mW. The
+cells. Over the block, release 1.2 holds 8 x 867 + 529 = 7,465 hold
+buffers against release 1.1's 20,118, and takes 8 x 7.41 + 5.71 =
+65.0 mW of workload power outside the macros against 81.2 mW. The
 figures of release 1.1 are those of runs B11P and B11T, which rebuilt its
 databases for the count and equal R10P and R13.
 
 1.2.2 Sign-off state
 --------------------
 
-The candidate's databases are those of runs B14P and B14T, made by ``make
-signoff`` at commit 4597d63. Its partition stages up to routing are those
-of run B13P, ``make signoff`` from a clean checkout of 38c9c4d, whose
-partition flow up to routing equals 4597d63's, so the flow found them up
-to date. The ECO stages of both levels, the top, the views and every
-check ran in full at 4597d63. The verdicts and main figures are listed
-below.
+The candidate's databases are those of runs B15P and B15T, made by one
+``make signoff`` from a clean checkout, every step of which ran on the
+files of commit c2b7310. The verdicts and main figures are listed below.
 
 ========= ====== ================ ===================================================
 Level     Run    Verdict          Main figures
 ========= ====== ================ ===================================================
-rsc_part  B14P   SIGNOFF PASS     Setup +7.0 ps (SS), hold +2.2 ps (FF), IR 0.244%,
-                                  27.69 mW, DRC and LVS clean
-rsc_top   B14T   SIGNOFF PASS     Setup +52.3 ps (SS), hold +4.9 ps (FF), IR 0.565%,
-                                  227.27 mW, DRC and LVS clean
+rsc_part  B15P   SIGNOFF PASS     Setup +13.6 ps (SS), hold +1.1 ps (FF), IR 0.262%,
+                                  27.66 mW, DRC and LVS clean
+rsc_top   B15T   SIGNOFF PASS     Setup +66.7 ps (SS), hold +5.8 ps (FF), IR 0.575%,
+                                  227.00 mW, DRC and LVS clean
 ========= ====== ================ ===================================================
 
-``signoff run --release`` of the partition passed at 4597d63 with B14P's
-views and recorded figures (run RL4P, 30 checks). The project's own checks
-on the same databases gave the results below.
+``signoff run --release`` of the partition passed on B15P's database with
+B15's views and recorded figures (run RL5P, 30 checks). ``signoff run --release`` of the top has not
+yet been run on B15T's database.
+The project's own checks on the same databases gave the results below.
 
 ==================================== ======================================
 Check                                Result
 ==================================== ======================================
-Flat timing, both modes, SS and FF   Pass, setup +7.0 ps (SS), hold +2.2 ps
-                                     (FF)
+Flat timing, both modes, SS and FF   Pass, setup +25.5 ps (SS), hold +1.9 ps (FF)
 Clock tree across the levels         Pass
 SLVT share and outline               Pass
 Scan shift, 12 and 104 chains        Pass
 Abstract against the GDS             Pass
-Timing views against flat timing     Pass, every arc within 7.5 ps
+Views against derated flat timing    Pass, every arc within 5.9 ps
 ==================================== ======================================
 
 1.2.3 Open items
 ----------------
 
-The candidate meets both targets of the recovery, 9,323 hold buffers
-against 10,000 and 65.2 mW outside the macros against 73.1 mW, so
-no row stands in ``signoff/pending``. ``signoff run --release`` passed
-for the top at commit 1d9a1df on B14T's database (run RL4T). The
-candidate is not yet named release 1.2, because one run is still to be
-made:
+The candidate meets both targets of the recovery, 7,465 hold buffers
+against 10,000 and 65.0 mW outside the macros against 73.1 mW, so
+no row stands in ``signoff/pending``. It is not yet named release 1.2, and
+``signoff run --release`` of the top on B15T's database is still to be
+run.
 
-* ``make signoff`` in full from a clean checkout of the release commit.
-  B14 reused B13P's partition stages up to routing, and a partition built
-  on another machine from the same flow inputs (B12P) came out with
-  different hold buffers (1,055 against 1,245 before the ECO), so the
-  clean run's figures may differ from B14's.
-
-The partition's hold at FF is +2.2 ps, both alone and in flat timing,
-against release 1.1's +5.2 ps, since its margin is now the derived 2 ps.
-Three mutants of the top's draw survive and one of the partition's, as in
-release 1.1.
+The partition's hold at FF is +1.1 ps, against release 1.1's +5.2 ps,
+since its margin is now the derived 2 ps and the ECO repairs to it on
+sign-off's extraction. Three mutants of the top's draw survive and one of
+the partition's, as in release 1.1.
 
 Release 1.1
 ===========

@@ -73,6 +73,9 @@ B14P  rsc_part 4597d63 sign-off (ECO)  +7.0       0           +2.2      0       
 B14T  rsc_top  4597d63 sign-off (ECO)  +52.3      0           +4.9      0        0     2,580.6      r15_recovery
 RL4P  rsc_part 4597d63 release         +7.0       0           +2.2      0        0     4,552.1      r15_recovery
 RL4T  rsc_top  1d9a1df release         +52.3      0           +4.9      0        0     2,580.6      r15_recovery
+B15P  rsc_part c2b7310 sign-off (ECO)  +13.6      0           +1.1      0        0     4,540.0      r16_reset_and_views
+B15T  rsc_top  c2b7310 sign-off (ECO)  +66.7      0           +5.8      0        0     2,534.3      r16_reset_and_views
+RL5P  rsc_part c2b7310 release         +13.6      0           +1.1      0        0     4,540.0      r16_reset_and_views
 ===== ======== ======= =============== ========== =========== ========= ======== ===== ============ ====================
 
 The grid of the top was sized on run R07A's placement (r07_top_power_grid).
@@ -108,6 +111,15 @@ routing were up to date and its ECO stage ran again; B14T is its top.
 Both gave SIGNOFF PASS with --record, and flat timing of the pair passes.
 RL4P and RL4T are ``signoff run --release`` of the partition and the top on
 B14P's and B14T's databases; both gave SIGNOFF PASS.
+The commits of B12P, B12T, B13P, B13T, B14P, B14T and RL4P (5d3741b,
+38c9c4d and 4597d63) were made on a branch that did not land, so they are
+not in the repository, and no document cites those runs for the current
+design. B15P and B15T are one ``make signoff`` from a clean checkout, whose
+every step ran on the files of c2b7310 (r16_reset_and_views, section 4),
+with the RTL mends of that record; both gave SIGNOFF PASS with --record.
+RL5P is ``signoff run --release`` of the partition on B15P's database,
+with B15's views and recorded figures in the work area; it gave SIGNOFF
+PASS.
 Runs V1 and V2 write the views of release 1.1 from the same databases; V2
 is make signoff's part after the ECO stages, in the build that make
 signoff made from a clean checkout of 3566b8d. Runs RL2P, RL3P and RL3T
