@@ -257,7 +257,7 @@ a balanced clock, the IR-drop split and the layer directions.
 4. Review of the changes after freeze
 =====================================
 
-The three changes listed in the specification (section 14.2) were reviewed
+The first three changes in the specification (section 14.2) were reviewed
 against the requirements and the changed plan only. These are the channel
 repeater for the western partitions, the walker's fallback when its class
 word is late, and the core clock entry on the north edge. Rows C1 and C2

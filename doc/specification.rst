@@ -960,25 +960,35 @@ cells.
 
 Each change to the frozen RTL is listed below with what called for it.
 
-=========== ========================================================================
-Unit        Change and reason
-=========== ========================================================================
-rsc_top     Channel repeater beside ``u_part3`` for the core reset, ``ctl_`` bus,
-            slot and event levels of the four western partitions. Sign-off of
-            the routed top (run R05D) found the synchronized core reset 521 ps
-            late at the channel stage of ``u_part0``, about 850 um from the top
-            logic, and the event levels and ``ctl_`` bus of the western stages
-            up to 497 ps late.
-rsc_top     Core clock entry on the north edge over the gap between ``u_part3``
-            and ``u_part4``, in place of the east edge. The trunk from the east
-            edge to the middle of the strip took about 300 ps of the 681 ps from
-            the pin to the partitions' clock pins in run R05D, and the on-chip
-            variation of that trunk is not shared with the partitions' port
-            paths. This changes the floorplan and the port list's edges only.
-ref_walker  A walker without its class word at a backlog of 12 rows refreshes
-            each row as 1x until the word arrives, and the prefetch address
-            follows the walker's position while the request waits. An unbroken
-            flood of reports to one sub-bank held the class-map read port and
-            stopped that sub-bank's refresh for as long as the flood lasted
-            (testbench test ``flood``).
-=========== ========================================================================
+================== =================================================================
+Unit               Change and reason
+================== =================================================================
+rsc_top            Channel repeater beside ``u_part3`` for the core reset, ``ctl_``
+                   bus, slot and event levels of the four western partitions.
+                   Sign-off of the routed top (run R05D) found the synchronized core
+                   reset 521 ps late at the channel stage of ``u_part0``, about
+                   850 um from the top logic, and the event levels and ``ctl_`` bus
+                   of the western stages up to 497 ps late.
+rsc_top            Core clock entry on the north edge over the gap between
+                   ``u_part3`` and ``u_part4``, in place of the east edge. The trunk
+                   from the east edge to the middle of the strip took about 300 ps
+                   of the 681 ps from the pin to the partitions' clock pins in run
+                   R05D, and the on-chip variation of that trunk is not shared with
+                   the partitions' port paths. This changes the floorplan and the
+                   port list's edges only.
+ref_walker         A walker without its class word at a backlog of 12 rows refreshes
+                   each row as 1x until the word arrives, and the prefetch address
+                   follows the walker's position while the request waits. An
+                   unbroken flood of reports to one sub-bank held the class-map read
+                   port and stopped that sub-bank's refresh for as long as the flood
+                   lasted (testbench test ``flood``).
+dmd_queue          The ``llc_req_ready`` flip-flop also clears from the partition's
+                   ``rst_core_n`` pin, so ready is 0 from the partition's first
+                   cycle in reset. A request offered in that cycle was accepted and
+                   lost.
+ue_log, cfg_bridge ``cfg_bridge`` reports granted software writes to ``UE_CLEAR``,
+                   and ``ue_log`` drops a fetch of that partition, without its own
+                   ``UE_CLEAR`` and without an entry, when such a write falls after
+                   the fetch's ``UE_STATUS`` read. An entry could hold zeroed fields
+                   or the fields of two errors.
+================== =================================================================
